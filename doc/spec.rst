@@ -165,26 +165,9 @@ equals the max-log form of the edge-based a posteriori output over all
 4.1 Ports
 ---------
 
-The lane's ports are listed below. Every input is registered at the pin
-and every output leaves a register.
-
-=================  =====  ======  =================================================
-Port               Dir    Width   Function
-=================  =====  ======  =================================================
-``clk``            in     1       core clock ``core_clk``
-``rst_n``          in     1       synchronous reset, active low
-``in_valid``       in     1       a symbol slot for this lane (a step)
-``in_erase``       in     1       the slot carries no symbol (lane disabled)
-``in_i``           in     10      scaled I, two's complement
-``in_q``           in     10      scaled Q, two's complement
-``in_level``       in     7       scaled level L, unsigned
-``out_valid``      out    1       ``out_llr`` holds the LLRs of one symbol
-``out_llr``        out    24      LLR of x1 in [7:0], x2 in [15:8], x3 in [23:16]
-``scan_en``        in     1       scan shift enable
-``test_mode``      in     1       test mode, opens every clock gate
-``scan_in``        in     4       scan chain inputs
-``scan_out``       out    4       scan chain outputs
-=================  =====  ======  =================================================
+The lane's ports and their timing are given in the Finke-SISO interface
+specification, section 6. Every input is registered at the pin and every
+output leaves a register.
 
 4.2 Steps
 ---------
@@ -300,25 +283,9 @@ input.
 5.1 Ports
 ---------
 
-The cluster's ports are listed below. Lane k uses
-``sym_i[10k+9:10k]``, ``sym_q[10k+9:10k]`` and ``llr_data[18k+17:18k]``.
-
-=================  =====  ======  =========================================================
-Port               Dir    Width   Function
-=================  =====  ======  =========================================================
-``clk``            in     1       core clock ``core_clk``
-``rst_n``          in     1       synchronous reset, active low
-``sym_valid``      in     1       a beat is present
-``sym_cfg``        in     1       the beat is a configuration beat
-``sym_i``          in     80      received I of each lane, two's complement
-``sym_q``          in     80      received Q of each lane, two's complement
-``llr_valid``      out    1       some lane's field holds LLRs
-``llr_data``       out    144     per lane: x1 in [5:0], x2 in [11:6], x3 in [17:12]
-``scan_en``        in     1       scan shift enable
-``test_mode``      in     1       test mode
-``scan_in``        in     4       scan chain inputs
-``scan_out``       out    4       scan chain outputs
-=================  =====  ======  =========================================================
+The cluster's ports are given in the Finke-SISO interface
+specification, section 1. Lane k uses ``sym_i[10k+9:10k]``,
+``sym_q[10k+9:10k]`` and ``llr_data[18k+17:18k]``.
 
 5.2 Beats
 ---------
