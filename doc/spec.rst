@@ -153,11 +153,15 @@ that carry c. For an information bit x and a value v, D(x = v) is the
 minimum of B_c + P over all subsets c and all points of c whose label
 gives x = v. The LLR is
 
-    LLR(x) = D(x = 1) - D(x = 0),
+    LLR(x) = D(x = 1) - D(x = 0).
 
-saturated to 8-bit signed (-128 to 127). A positive LLR favours 0. This
-equals the max-log form of the edge-based a posteriori output over all
-64 edges of the section.
+A positive LLR favours 0. This equals the max-log form of the
+edge-based a posteriori output over all 64 edges of the section. The
+LLR needs no saturation to fit 8-bit signed. From the start state of the
+best edge, the branch with the other value of x1 reaches a state whose
+beta is at most 93 above, with a point metric at most 31, so
+|LLR(x1)| is at most 124. The two values of x2 or x3 share a branch, so
+their LLRs are at most 31 in magnitude.
 
 4. Lane partition
 =================
@@ -330,7 +334,8 @@ symbol beat arrives before it, the packet is dropped and the parser
 waits for a header again. A dropped packet changes no register, and the
 beat that ended it is not taken as a header. A complete packet writes
 the scale, clip and enable of every lane whose mask bit is set, at the
-edge after the data beat is sampled. Packets may follow each other with
+edge after the data beat is sampled. A reserved bit set in the field of
+any lane, selected or not, drops the packet. Packets may follow each other with
 no idle cycle.
 
 With LANES below 8, the mask bits and fields of missing lanes are
@@ -387,8 +392,9 @@ out.
 
 A beat is accepted only at an edge where ``rst_n`` is high. The south
 strip registers ``rst_n`` once, and that register resets the parser,
-the per-lane registers and the valid flags of every spine stage one edge
-after ``rst_n`` is sampled low. The reset pipeline carries the same
+the per-lane registers, the valid flags of every spine stage and the
+output register, data included, one edge after ``rst_n`` is sampled
+low. The reset pipeline carries the same
 register on to the lanes through the inbound stations, so that each
 lane sees ``rst_n`` with the latency of its symbols, and the first
 symbol beat after reset reaches each lane in its first cycle out of
