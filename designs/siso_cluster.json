@@ -49,7 +49,9 @@
       "+test=slots",
       "+test=reset_symbol",
       "+test=reset_config",
-      "+test=corner"
+      "+test=corner",
+      "+test=levels",
+      "+test=probe"
     ]
   },
   "spec": "doc/spec.rst",

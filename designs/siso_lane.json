@@ -50,7 +50,9 @@
       "+test=slots",
       "+test=reset_symbol",
       "+test=reset_config",
-      "+test=corner"
+      "+test=corner",
+      "+test=levels",
+      "+test=probe"
     ],
     "instance": "dut.g_lane[0].u_lane"
   },

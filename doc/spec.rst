@@ -160,7 +160,7 @@ edge-based a posteriori output over all 64 edges of the section. The
 LLR needs no saturation to fit 8-bit signed. From the start state of the
 best edge, the branch with the other value of x1 reaches a state whose
 beta is at most 93 above, with a point metric at most 31, so
-|LLR(x1)| is at most 124. The two values of x2 or x3 share a branch, so
+the magnitude of LLR(x1) is at most 124. The two values of x2 or x3 share a branch, so
 their LLRs are at most 31 in magnitude.
 
 4. Lane partition

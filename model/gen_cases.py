@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from siso_model.code import STATES, Encoder, INPUT_MAX, INPUT_MIN, map_label
 from siso_model.lane import LANE_LATENCY, WINDOW, LaneStatistics
-from siso_model.spine import CLUSTER_LATENCY, LANES, cluster_cycles
+from siso_model.spine import CLUSTER_LATENCY, LANES, cluster_cycles, scale_level, scale_value
 from siso_model.vectors import EXPECTED_DIGITS, STIMULUS_DIGITS, pack_expected, pack_stimulus, write_hex
 
 COMMAND = "python3 model/gen_cases.py"
@@ -47,6 +47,13 @@ class Transmitter:
             level_q += rng.gauss(0.0, self.sigma)
         return (max(INPUT_MIN, min(INPUT_MAX, int(round(level_i)))),
                 max(INPUT_MIN, min(INPUT_MAX, int(round(level_q)))))
+
+
+def scaled_input(target, scale):
+    """Received value whose scaled value lies closest to the target."""
+    guess = target * 128 // max(scale, 1)
+    candidates = range(max(INPUT_MIN, guess - 3), min(INPUT_MAX, guess + 3) + 1)
+    return min(candidates, key=lambda value: abs(scale_value(value, scale) - target))
 
 
 def lane_words(fields):
@@ -86,9 +93,12 @@ class Stimulus:
         for _ in range(count):
             if gap_chance and self.rng.random() < gap_chance:
                 self.idle(self.rng.randint(*gap_range))
-            word_i, word_q = lane_words([t.word() for t in self.transmitters])
-            self.cycles.append((1, 1, 0, word_i, word_q))
-            self.steps += 1
+            self.raw_symbol([t.word() for t in self.transmitters])
+
+    def raw_symbol(self, fields):
+        word_i, word_q = lane_words(fields)
+        self.cycles.append((1, 1, 0, word_i, word_q))
+        self.steps += 1
 
     def config_beat(self, word_i, word_q):
         self.cycles.append((1, 1, 1, word_i & MASK80, word_q & MASK80))
@@ -110,6 +120,12 @@ class Stimulus:
             word_i |= 1 << (10 * self.rng.randrange(LANES) + 8 + self.rng.getrandbits(1))
         elif reserved == "q":
             word_q |= 1 << (10 * self.rng.randrange(LANES) + 5 + self.rng.randrange(4))
+        elif reserved is not None:
+            field, position = reserved
+            if field == "i":
+                word_i |= 1 << position
+            else:
+                word_q |= 1 << position
         self.config_beat(word_i, word_q)
 
     def packet(self, mask=0xFF, scale=None, clip=None, enable=None, gap=0):
@@ -461,6 +477,84 @@ def run_corner():
     return stimulus
 
 
+def run_levels():
+    stimulus = Stimulus(10)
+    for lane, transmitter in enumerate(stimulus.transmitters):
+        transmitter.sigma = 14.0 + 4.0 * lane
+    stimulus.reset(10)
+    rng = stimulus.rng
+
+    # every scale of each lane in a lane-specific order
+    orders = []
+    for lane in range(LANES):
+        order = list(range(256))
+        rng.shuffle(order)
+        orders.append(order)
+    for index in range(0, 256, 2):
+        stimulus.packet(0xFF, scale=[orders[lane][index] for lane in range(LANES)],
+                        clip=[rng.randint(12, 31) for _ in range(LANES)], gap=rng.choice((0, 0, 1)))
+        stimulus.symbols(rng.randint(12, 24), gap_chance=0.05)
+    stimulus.packet(0xFF, scale=128, clip=31)
+
+    # each reserved bit of each lane drops a packet that would clip to 2
+    for lane in range(LANES):
+        positions = [("i", 10 * lane + bit) for bit in (8, 9)] + [("q", 10 * lane + bit) for bit in range(5, 9)]
+        for position in positions:
+            stimulus.header(rng.choice((0xFF, 0xFF ^ (1 << lane))))
+            stimulus.data(scale=128, clip=2, reserved=position)
+            stimulus.symbols(2)
+    stimulus.symbols(300)
+    return stimulus
+
+
+def run_probe():
+    stimulus = Stimulus(11)
+    stimulus.set_noise(sigma=30.0)
+    stimulus.reset(10)
+    rng = stimulus.rng
+
+    # A pattern symbol sits on an I level with z1 = 0 and has Q midway
+    # between two Q levels. Then x1 = 0 wins every section, the trellis only
+    # permutes the states, and a metric difference made by slot 63 or by a
+    # probe lasts to the warm-up result and into the LLRs of the window before.
+    # Probes take a smaller level and lie near +L or -L, where both levels of
+    # one subset are about equally far, so the subset compares are close. One
+    # pattern symbol per window is erased in some lanes.
+    for _ in range(80):
+        pattern_scales = [rng.randint(120, 253) for _ in range(LANES)]
+        stimulus.packet(0xFF, scale=pattern_scales)
+        slots = rng.sample(range(WINDOW - 1), 7)
+        probe_slots = set(slots[1:])
+        for slot in range(WINDOW):
+            if slot == WINDOW - 1:
+                stimulus.symbols(1)
+            elif slot == slots[0]:
+                erased = rng.randint(1, 255)
+                stimulus.packet(erased, scale=pattern_scales, enable=0)
+                stimulus.raw_symbol([(rng.choice((64, -192)), 0) for _ in range(LANES)])
+                stimulus.packet(erased, scale=pattern_scales, enable=1)
+            elif slot in probe_slots:
+                probe_scales = [rng.randint(40, 180) for _ in range(LANES)]
+                stimulus.packet(0xFF, scale=probe_scales)
+                fields = []
+                for scale in probe_scales:
+                    level = scale_level(scale)
+                    spread = 128 // level + 1
+                    target_i = rng.choice((level, -level)) + rng.randint(-spread, spread)
+                    if rng.random() < 0.5:
+                        target_q = rng.choice((level, -level)) + rng.randint(-spread, spread)
+                    else:
+                        target_q = rng.choice((-3, -1, 1, 3)) * level + rng.randint(-6, 6)
+                    fields.append((scaled_input(target_i, scale), scaled_input(target_q, scale)))
+                stimulus.raw_symbol(fields)
+                stimulus.packet(0xFF, scale=pattern_scales)
+            else:
+                stimulus.raw_symbol([(rng.choice((64, -192)), 0) for _ in range(LANES)])
+    stimulus.packet(0xFF, scale=128)
+    stimulus.symbols(300)
+    return stimulus
+
+
 RUNS = {
     "workload": run_workload,
     "gaps": run_gaps,
@@ -471,6 +565,8 @@ RUNS = {
     "reset_symbol": run_reset_symbol,
     "reset_config": run_reset_config,
     "corner": run_corner,
+    "levels": run_levels,
+    "probe": run_probe,
 }
 
 
