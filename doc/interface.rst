@@ -43,14 +43,14 @@ zero.
 The table below gives what the cluster does with a beat sampled at a
 rising edge.
 
-=========  ===========  ===========  ================================================================
-``rst_n``  ``sym_valid``  ``sym_cfg``  Outcome
-=========  ===========  ===========  ================================================================
-0          any          any          dropped, and the cluster resets (section 5)
-1          0            any          idle, no lane advances
-1          1            0            symbol beat, one step of every lane, enabled or not
-1          1            1            configuration beat, taken by the parser (section 3)
-=========  ===========  ===========  ================================================================
+===========  ===============  ===============  ==========================================================
+``rst_n``    ``sym_valid``    ``sym_cfg``      Outcome
+===========  ===============  ===============  ==========================================================
+0            any              any              dropped, and the cluster resets (section 5)
+1            0                any              idle, no lane advances
+1            1                0                symbol beat, one step of every lane, enabled or not
+1            1                1                configuration beat, taken by the parser (section 3)
+===========  ===============  ===============  ==========================================================
 
 Every symbol beat leaves exactly one output slot per lane, in the order
 of the beats. The LLRs of the symbol that lane k received in symbol beat
