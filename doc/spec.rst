@@ -408,7 +408,7 @@ accepted before a reset appears after it.
 ====================
 
 There is one clock, ``clk`` (SDC clock ``core_clk``), at 1.0 GHz in
-mode ``func`` and 10 MHz in mode ``shift``. Every register is a scan
+mode ``func`` and 100 MHz in mode ``shift``. Every register is a scan
 flop. Each partition has four chains, and each top chain k runs through
 the spine's own registers and then through chain k of lanes 0 to 7 in
 order. Clock gates are ASAP7 integrated clock gates behind the wrapper

@@ -1,0 +1,96 @@
+# ===========================================================================
+# siso_lane.sdc
+# Lane partition sign-off constraints, modes func and shift
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+
+set lane_mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set lane_mode $::env(SIGNOFF_MODE)
+}
+
+if {$lane_mode eq "func"} {
+  set lane_period 1000
+} elseif {$lane_mode eq "shift"} {
+  set lane_period 10000
+} else {
+  error "siso_lane.sdc: unknown mode $lane_mode"
+}
+
+# ---------------------------------------------------------------------------
+# Clock core_clk
+# ---------------------------------------------------------------------------
+
+create_clock -name core_clk -period $lane_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# SRAM views
+# The macros have only a typical view, so they carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ---------------------------------------------------------------------------
+# Test controls
+# ---------------------------------------------------------------------------
+
+if {$lane_mode eq "func"} {
+  # Functional mode runs with scan shift off and the clock gates under
+  # their own enables.
+  set_case_analysis 0 [get_ports scan_en]
+  # Test mode is off in functional operation.
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Shift mode holds scan shift on, so every flop takes its scan input.
+  set_case_analysis 1 [get_ports scan_en]
+  # Test mode holds every clock gate open during shift.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# ---------------------------------------------------------------------------
+# Port drivers and loads
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# The spine's lane station registers sit beside the pins, so both sides
+# get 60% of the period from the mean clock arrival.
+source /opt/signoff/sdc.tcl
+set lane_outside [at_mean_arrival core_clk]
+set lane_budget  [expr {0.6 * $lane_period}]
+
+# Symbol inputs and reset
+set lane_symbol_inputs [get_ports {in_* rst_n}]
+set_input_delay {*}$lane_outside -max $lane_budget $lane_symbol_inputs
+set_input_delay {*}$lane_outside -min 0            $lane_symbol_inputs
+
+# LLR outputs
+set lane_llr_outputs [get_ports out_*]
+set_output_delay {*}$lane_outside -max $lane_budget $lane_llr_outputs
+set_output_delay {*}$lane_outside -min 0            $lane_llr_outputs
+
+# Test inputs
+set lane_test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$lane_outside -max $lane_budget $lane_test_inputs
+set_input_delay {*}$lane_outside -min 0            $lane_test_inputs
+
+# Scan outputs
+set lane_test_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$lane_outside -max $lane_budget $lane_test_outputs
+set_output_delay {*}$lane_outside -min 0            $lane_test_outputs

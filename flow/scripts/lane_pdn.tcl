@@ -1,0 +1,37 @@
+# ===========================================================================
+# lane_pdn.tcl
+# Lane power grid up to the M5 pin straps
+# ===========================================================================
+
+# Supply connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+
+# The M5 straps are the partition's supply pins. The top lands its via
+# stacks on them from M6, so they run the full height at a pitch that
+# keeps the drop along them inside the partition's share.
+define_pdn_grid -name lane -voltage_domains CORE -pins M5
+
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.312 -spacing 0.288 -pitch 4.32 -offset 1.080
+
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+
+# ---------------------------------------------------------------------------
+# Macro grid
+# ---------------------------------------------------------------------------
+
+# The macros' supply rails are M4 stripes across their full width. The core
+# straps pass over them and drop vias onto every rail they cross.
+define_pdn_grid -name sram -macro -cells {fakeram7_64x28 fakeregfile_64x64} \
+  -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid sram -layers {M4 M5}

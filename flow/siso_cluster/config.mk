@@ -1,0 +1,112 @@
+# ===========================================================================
+# config.mk
+# ORFS configuration of the cluster top level
+# ===========================================================================
+
+TOP_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+TOP_FLOW  := $(TOP_ROOT)/flow/siso_cluster
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export PLATFORM               = asap7
+export DESIGN_NAME            = siso_cluster
+export DESIGN_NICKNAME        = siso_cluster
+
+export SYNTH_HDL_FRONTEND     = slang
+export VERILOG_FILES          = $(TOP_ROOT)/rtl/siso_cluster.sv \
+                                $(sort $(wildcard $(TOP_ROOT)/rtl/spine/*.sv)) \
+                                $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv))
+export SDC_FILE               = $(TOP_ROOT)/constraints/siso_cluster_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Flat synthesis merges the equal valid and reset registers of the eight
+# lanes' stations into one, which then cannot sit at each pair row. Keeping
+# the spine's modules apart stops that.
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The stock adder map gives ripple chains of FAx1 in the scaling products,
+# 120 ps short at SS after placement.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# ---------------------------------------------------------------------------
+# Lane views
+# ---------------------------------------------------------------------------
+
+# The lane is a black box here, read as the abstract of its placed or later
+# layout, one Liberty view a corner.
+export LANE_VIEWS            ?= $(TOP_ROOT)/build/siso_cluster/lane_views
+export SYNTH_BLACKBOXES       = siso_lane
+export ADDITIONAL_LEFS        = $(LANE_VIEWS)/siso_lane.lef
+export ADDITIONAL_LIBS        = $(LANE_VIEWS)/siso_lane_slow.lib
+
+# ---------------------------------------------------------------------------
+# Corners and cells
+# ---------------------------------------------------------------------------
+
+export CORNER                 = WC
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/siso_lane_slow.lib
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/siso_lane_fast.lib
+export ASAP7_USE_VT           = RVT LVT
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Lanes sit flush with the core edge. The spine width comes from the bus
+# tracks that cross the cut above the south strip, which is 140 rows high.
+export TOP_EDGE               = 1.08
+export TOP_SPINE_WIDTH        = 20.304
+export TOP_CHANNEL            = 5.4
+export TOP_STRIP_HEIGHT       = 37.8
+export TOP_PIN_PITCH          = 0.48
+
+LANE_SIZE                    := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(LANE_VIEWS)/siso_lane.lef)
+TOP_DIE_WIDTH                := $(shell echo $(LANE_SIZE) | awk '{printf "%.3f", 2 * $(TOP_EDGE) + 2 * $$1 + $(TOP_SPINE_WIDTH)}')
+TOP_DIE_HEIGHT               := $(shell echo $(LANE_SIZE) | awk '{printf "%.3f", $(TOP_STRIP_HEIGHT) + 4 * $$2 + 3 * $(TOP_CHANNEL) + $(TOP_EDGE)}')
+
+export DIE_AREA               = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA              = $(TOP_EDGE) $(TOP_EDGE) \
+                                $(shell echo $(TOP_DIE_WIDTH) $(TOP_EDGE) | awk '{printf "%.3f", $$1 - $$2}') \
+                                $(shell echo $(TOP_DIE_HEIGHT) $(TOP_EDGE) | awk '{printf "%.3f", $$1 - $$2}')
+
+export MACRO_PLACEMENT_TCL    = $(TOP_FLOW)/place_lanes.tcl
+export MACRO_PLACE_HALO       = 1.08 1.08
+export MACRO_ROWS_HALO_X      = 1.08
+export MACRO_ROWS_HALO_Y      = 0.54
+export IO_CONSTRAINTS         = $(TOP_FLOW)/place_pins.tcl
+export TOP_PIN_LIST           = $(TOP_ROOT)/constraints/siso_cluster_pins.tcl
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+export PDN_TCL                = $(TOP_FLOW)/pdn.tcl
+export TOP_BUMP_PITCH         = 35.0
+export TOP_BUMP_FILE          = $(TOP_ROOT)/build/siso_cluster/power_sources.toml
+export POST_PDN_TCL           = $(TOP_FLOW)/bumps.tcl
+export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW)/layer_rc.tcl
+
+# ---------------------------------------------------------------------------
+# Routing and placement
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export PLACE_DENSITY          = 0.55
+
+# The strip logic and the bus stations are fenced for global placement.
+# Timing-driven placement would add buffers outside every fence, and the
+# flow's port buffers would come too late to join one, so the fence hook
+# removes the synthesis buffers and buffers the ports itself.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/fence_spine.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/unfence_spine.tcl
+export HOLD_SLACK_MARGIN      = 10
+export TNS_END_PERCENT        = 100
