@@ -416,3 +416,58 @@ order. Clock gates are ASAP7 integrated clock gates behind the wrapper
 ``scan_en``, so that shift mode clocks every register. The lane core
 and each of its register groups are clocked through such gates enabled
 by the step, and the gates are open while the core is in reset.
+
+7. Floorplan
+============
+
+7.1 Partition
+-------------
+
+The partition outline is taken from the trial synthesis of the lane
+(19,439 cells, 3,103 um2 with its six macros). At 52% utilisation a square
+outline would be 77 um on a side, but the six macros stand in one column
+of 4 x 6.0 um plus 2 x 28.0 um, and with their halos the column needs
+about 86 um of height. The outline is therefore 77.76 x 86.40 um, with an
+aspect of 0.90, and the trial placement used 50.3% of it before the clock
+tree and 52.5% after. The macros are placed in one column flush with the
+west edge, mirrored so that their pins face the logic, with the symbol
+banks at both ends and the metric banks in the middle. Every signal pin
+is on the east edge on M4, the clock in the middle, the inputs south of it
+and the outputs north of it. The partition uses M1 to M5 for signals, and
+its grid ends in M5 straps (0.312 um at a 4.32 um pitch) that serve as its
+supply pins.
+
+7.2 Cluster
+-----------
+
+Four mirrored pairs of partitions flank a vertical spine, pair k holding
+lane 2k on the west in orientation R0 and lane 2k+1 on the east in MY, so
+that every partition's pins face the spine. The table below gives the
+sizes.
+
+=====================  ====================  ==============================================
+Item                   Size                  Derivation
+=====================  ====================  ==============================================
+Partition              77.76 x 86.40 um      section 7.1
+Spine width            20.304 um             402 bus tracks at 25.4 tracks/um, plus 25%
+Channels               5.4 um                placement grid, at most 10 um
+South strip            37.8 um tall          ports, parser, scaling and alignment
+Die                    177.984 x 400.68 um   2 x 77.76 + spine + edges, 4 x 86.40 + strip
+=====================  ====================  ==============================================
+
+The spine width counts the worst cut just above the south strip, where
+8 lanes x 49 bits (29 inbound and a valid, 18 outbound and a valid) and
+10 scan and test bits cross on M5 and M7. Both cluster buses leave the
+south edge on M5 in the order of the pin lists, the inputs west of the
+spine and the outputs east of it.
+
+The top uses M1 to M7 for signals and M8 and M9 for its grid.
+
+7.3 Power
+---------
+
+The static drop is shared 0.8% inside the partition and 2.2% in the top
+grid. The partition is analysed fed at the points where the top's via
+stacks land on its M5 straps. The top grid is fed at bumps on M9, at a
+35 um pitch in y and over both macro columns in x, so that each rail has
+bumps at most 35 um apart over the macros.

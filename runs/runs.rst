@@ -1,0 +1,31 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ===========================================================================
+
+===================
+Implementation runs
+===================
+
+1. Table
+========
+
+The table below lists every run of the flow that decided something. WNS
+and TNS are setup figures at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV and 30 ps uncertainty, and hold is at the fast corner, all from
+the flow's own timing unless the run record says otherwise. Clocks are
+ideal before the clock tree. Overflow, DRC and hold are shown as a dash
+where the stage had not been reached. Area is the standard-cell and
+macro area from synthesis.
+
+===  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
+Run  Level         Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
+r1   siso_lane     floorplan   -23.9     n/a       -          -         -    3101        lane_r1_r4.rst
+r2   siso_lane     placement   -71.5     -976      -          -         -    3163        lane_r1_r4.rst
+r4   siso_lane     placement   -3.1      -3.3      -          -         -    3163        lane_r1_r4.rst
+r5   siso_lane     clock tree  +0.2      0         +10.0      -         -    3163        lane_r5_r7.rst
+r6   siso_lane     clock tree  +0.1      0         +10.0      -         -    3103        lane_r5_r7.rst
+r7   siso_lane     placement   0.0       0         -          -         -    3103        lane_r5_r7.rst
+t1   siso_cluster  placement   +39.1     0         -4.0       -         -    2182        top_t1.rst
+===  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============

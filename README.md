@@ -1,0 +1,104 @@
+# Finke-SISO demapper cluster
+
+Finke-SISO is an eight-lane soft demapper for trellis-coded 16QAM in
+ASAP7 at 1.0 GHz. Each lane decodes one continuous trellis of an 8-state,
+rate-3/4 code over set-partitioned 16QAM with a windowed max-log
+forward-backward recursion, and returns the a posteriori LLRs of the three
+information bits of every symbol, one symbol per lane per cycle. The lane
+is a hardened partition (`siso_lane`, placed eight times), and the top
+level (`siso_cluster`) holds the spine: the south-edge ports, the
+configuration parser, noise scaling, bus stations and output clipping.
+
+<img src="runs/siso_cluster_t1_place.png" height="260"> <img src="runs/siso_lane_r7_place.png" height="260">
+
+The pictures show the placed top (run t1) and the placed lane (run r7).
+
+**The design is not signed off.** No `signoff` run has yet given SIGNOFF
+PASS at either level. The design has been placed at both levels, and the
+lane's clock tree has been built once, but nothing has been routed yet.
+
+## Targets and results
+
+Each figure names the run that made it and the commit it ran on. Runs
+are recorded in `runs/`.
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Lane clock at SS, placed, with scan, gates, 5% OCV, 30 ps uncertainty | slack at least -50 ps | 0.0 ps | lane r7, f640ed3 |
+| Lane clock after the clock tree, setup at SS and hold at FF | 0 ps | +0.1 ps, +10.0 ps | lane r6 (flow trial) |
+| Top clock at SS, placed, ideal clocks | 0 ps | +39.1 ps | top t1, f640ed3 |
+| Throughput | 1 symbol per cycle per lane | 1.0 | `signoff --only bench`, 52a8dab |
+| Lane size | about 24,000 cells, ceiling 48,000 | 19,439 cells after synthesis | lane r6 |
+| Spine size | about 15,000 cells, ceiling 30,000 | 17,935 cells after synthesis | top t1 |
+| Cluster size | about 207,000 cells | 173,447 cells with LANES = 8 | lane r6, top t1 |
+| Partition utilisation | 52% | 50.3% placed, 52.5% after the tree | lane r6 |
+| SLVT share | at most 28% at each level | 0% in the lane | lane r6 |
+| Spine latency | at most 5 cycles each way, equal on all lanes | 4 and 4 stages by structure; the 11-cycle end-to-end latency is checked on every lane by the bench; the netlist simulation per direction is not run yet | bench, 52a8dab |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage,mutants`, 52a8dab |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | same run |
+| Static IR drop | 0.8% lane, 2.2% top | not run | |
+| Sign-off | SIGNOFF PASS at both levels | not run whole | |
+
+The number of lanes stays at 8. Eight lanes give 173,447 cells after
+synthesis and four would give about 87,000, so eight come nearer the
+planned 207,000.
+
+## Using it
+
+The project needs the `signoff` command (the project's sign-off, on
+PATH), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
+Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, OpenROAD and
+Python 3. `build/` holds every generated file and may be a link to a
+cache folder.
+
+The test command, which `.ci/run` calls, is
+
+    make ci
+
+It runs `signoff lock`, the model's self-tests, the function checks of
+both levels (`signoff run --only lock,design,bench`, with coverage and
+mutants at the top), the four-state reset run, the lane flow through
+placement with its floorplan check, the top synthesis, and
+`signoff run --early` at both levels. It ends with a line
+`ci: N passed, M failed`.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make model` | regenerates the bench cases in `tests/cases/` from the reference model |
+| `make model-check` | runs the model's self-tests |
+| `make fourstate` | four-state Icarus run from all-X registers through several resets |
+| `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts` | lane flow stages |
+| `make lane-check` | lane floorplan and scan targets on the placed database |
+| `make top-lane-views`, `top-synth`, `top-floorplan`, `top-place` | top flow stages |
+| `make top-check` | top floorplan targets on the placed database |
+
+Stages rerun only when the content of their inputs changes.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/spec.rst` | specification: code, arithmetic, schedule, spine, floorplan and clocking |
+| `doc/interface.rst` | ports, registers, latency and ordering at both levels |
+| `doc/design_review.rst` | faults found in the plan, their fixes and covering runs |
+| `doc/verification.rst` | model, bench runs, own checks and what is not verified |
+| `runs/runs.rst` | table of implementation runs, with a record of each |
+
+## Names
+
+The lanes are instances `g_lane[0].u_lane` to `g_lane[7].u_lane` of a
+generate loop over `LANES`, so that the parameter can still be set to 4.
+They are the partitions called `u_lane0` to `u_lane7` elsewhere.
+
+## Open items
+
+- Clock tree, routing and GDS at both levels, the lane's views from its
+  routed database, and whole `signoff` runs at both levels.
+- Scan at the top level, and the scan shift simulation through every
+  chain.
+- Flat timing across both levels, the per-partition budgets rebudgeted
+  from it, and the bus plan confirmed by netlist simulation.
+- Static IR drop at both levels.
+- RTL freeze is not declared.
