@@ -49,6 +49,9 @@ of slack, and the O2 to O3 paths, which include the clip logic, in 408 to
 ===============
 
 Every bench run checks the 11-cycle latency from the symbol port to the
-LLR port on every lane on RTL. The per-direction latency on the
-synthesized netlist is to be confirmed by the spine-latency simulation,
-which has not run yet.
+LLR port on every lane on RTL. The spine-latency simulation
+(``make spine-latency``) runs the top's synthesized netlist with a probe
+in place of each lane and measures each direction on every lane. On the
+netlist of the first top placement it gave 4 cycles inbound and 4
+outbound on all eight lanes, with the lane reset arriving with the
+latency of the symbols. It fails when one pair station is bypassed.

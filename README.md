@@ -32,8 +32,8 @@ are recorded in `runs/`.
 | Spine size | about 15,000 cells, ceiling 30,000 | 17,935 cells after synthesis | top t1 |
 | Cluster size | about 207,000 cells | 173,447 cells with LANES = 8 | lane r6, top t1 |
 | Partition utilisation | 52% | 50.3% placed, 52.5% after the tree | lane r6 |
-| SLVT share | at most 28% at each level | 0% in the lane | lane r6 |
-| Spine latency | at most 5 cycles each way, equal on all lanes | 4 and 4 stages by structure; the 11-cycle end-to-end latency is checked on every lane by the bench; the netlist simulation per direction is not run yet | bench, 52a8dab |
+| SLVT share | at most 28% at each level | 0% in the lane and in the spine | `make slvt-share`, lane r8 and top placement |
+| Spine latency | at most 5 cycles each way, equal on all lanes | 4 in and 4 out on every lane, by simulation of the synthesized top | `make spine-latency`, top synthesis of run t2 |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage,mutants`, 52a8dab |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | same run |
 | Static IR drop | 0.8% lane, 2.2% top | not run | |
