@@ -187,6 +187,10 @@ gatesim     The bench on the synthesised and final netlists from three       not
             random starts and from all ones
 ==========  ===============================================================  ================================================
 
+At the lane level the mutants are drawn over the lane's modules alone.
+The default draw catches 28 of 30 and 20 of 20 in control logic, and
+its two survivors are answered in sections 6.6 and 6.7.
+
 6. Mutant survivors
 ===================
 
@@ -194,9 +198,12 @@ gatesim     The bench on the synthesised and final netlists from three       not
 -----------
 
 The table below lists the survivors of the mutant runs and their
-answer. Draw 1 is the tool's default draw and draw 2 its second seed. A
-survivor is answered by a test, or by an argument that it changes no
-output under any input (sections 6.2 to 6.5).
+answer. Draw 1 is the tool's default draw and draw 2 its second seed.
+Draw L is the default draw of the lane-level run, whose mutants lie in
+the lane's modules only. A survivor is answered by a test, or by an
+argument that it changes no output under any input (sections 6.2 to
+6.6). Section 6.7 answers a survivor that changes outputs in test mode
+alone.
 
 ====================================================  ======  =========================================================
 Survivor                                              Draw    Answer
@@ -216,6 +223,10 @@ bit 6 of the rounded value stuck at 0 in the          2       changes no output,
 positive saturation compare, scaler
 symbol valid stuck at 1 in the subset metric          2       caught by run ``probe``
 register, warm-up metric unit
+bit 1 of the nearest I level index stuck at 0 in      L       changes no output, section 6.6
+the level-0 product term, backward metric unit
+``test_mode`` stuck at 0 in the test enable of the    L       changes outputs in test mode alone, section 6.7
+backward recursion clock gate
 ====================================================  ======  =========================================================
 
 6.2 Negative saturation constant of the scaler
@@ -267,14 +278,59 @@ compares as not above. A value of 512 or more with bit 6 set is at least
 576 and stays at least 512 when the bit is cleared. The compare, and
 with it y, is the same for every input.
 
+6.6 Level-0 product term of the backward metric unit
+----------------------------------------------------
+
+The metric unit forms the distance of level u as (e_d(u) - m_d) / 4 and
+takes the level metric from bit 8 up. The mutant reads the nearest I
+level indices 2 and 3 as 0 and 1 in the product term of level 0 alone.
+For index 2, that is 0 < yI <= 2L, the distance of level 0 becomes
+2L^2 instead of 2L^2 + 2L*yI. For index 3, that is yI > 2L, it becomes
+2L*yI instead of 3L*yI. Only the I metric of level 0 in the backward
+metric unit changes.
+
+The backward unit drives only its subset metrics and their differences,
+and its point metrics are left open in the lane. The I part of subsets
+0 and 1 is the smaller of the level-0 and level-2 I metrics. For index
+2 the level-2 metric is 0, so the smaller one is 0 with or without the
+mutant. For index 3 the level-2 distance is L*yI - 2L^2, which is below
+both 2L*yI and 3L*yI since yI is positive, so the level-2 metric is the
+smaller one in both cases. The subset metrics are therefore the same
+under every input, beta never sees the mutant, and no output can change.
+
+The sign-off tool's bounded proof stopped at its frame limit on this
+mutant. A simulation of the metric unit with the mutant, built outside
+the source tree, applied every pair of yI and L with six values of yQ.
+The subset metrics and differences matched on all 786432 inputs, while
+the level-0 I metric differed on 72558 of them. The same stuck bit in
+the product term of level 2 changed the subset metrics on 240570 inputs.
+
+6.7 Test enable of the backward recursion clock gate
+----------------------------------------------------
+
+With ``test_mode`` stuck at 0, the test enable of the clock gate of the
+backward recursion follows ``scan_en`` alone. The two differ only while
+``test_mode`` is high and ``scan_en`` low, as in the capture cycles of
+scan test, where the gate then opens on steps only instead of on every
+cycle. Shift still clocks every register, because ``scan_en`` is high.
+
+In mission mode ``test_mode`` is low (interface specification, section
+1), and the bench holds ``test_mode`` and ``scan_en`` low, as the
+sign-off configurations of both levels require until the scan chains
+are inserted. No mission-mode output can change. The bench gets no
+test-mode run, since test mode belongs to the scan tests after
+insertion (section 7). The sign-off tool did not set this mutant aside
+on the lane, so it stands as a survivor.
+
 7. Not verified
 ===============
 
 The items below are not verified, or verified only in part.
 
-- Scan shift. Scan chains are stitched after synthesis and
-  ``scan_out`` is tied low in the RTL, so no simulation shifts a chain,
-  and the bench holds ``scan_en`` and ``test_mode`` low.
+- Scan test. Scan chains are stitched after synthesis and
+  ``scan_out`` is tied low in the RTL, so no simulation shifts a chain
+  or captures in test mode, and the bench holds ``scan_en`` and
+  ``test_mode`` low.
 - Gate-level simulation. The sign-off gate-level runs are not yet made
   on the current netlists of the cluster, and not at all at the lane
   level.
