@@ -15,13 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 
 # The M5 straps are the partition's supply pins. The top lands its via
-# stacks on them from M6, so they run the full height at a pitch that
-# keeps the drop along them inside the partition's share.
+# stacks on them from M6, so they run the full height. Their pitch is set
+# by the SRAMs, whose current reaches the straps along thin M4 rails: at
+# 4.32 um the symbol banks dropped 0.9% of the supply, against the
+# partition's share of 0.8%.
 define_pdn_grid -name lane -voltage_domains CORE -pins M5
 
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.312 -spacing 0.288 -pitch 4.32 -offset 1.080
+add_pdn_stripe -grid lane -layer M5 -width 0.312 -spacing 0.288 -pitch 2.16 -offset 1.080
 
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}

@@ -14,17 +14,23 @@ proc pin_location {iterm} {
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the leaf net of its own clock, below the same
-# gate, whose driver stands nearest to the pin. Without a tree below that
-# gate it goes back on the gate's own net.
+# Each SRAM clock pin is placed in the tree of its own clock, below the
+# same gate, beside the leaf whose driver stands nearest to the pin. A pin
+# loads 25 fF, several times a whole leaf's flops, so it gets a leaf buffer
+# of its own, the same cell as that leaf's driver and on the same parent
+# net, placed at the pin. Without a tree below the gate the pin goes back
+# on the gate's own net.
+set sram_buffers 0
 foreach record $::lane_macro_clock_pins {
   lassign $record inst_name pin_name root_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [pin_location $iterm] pin_x pin_y
 
-  set best      [$block findNet $root_name]
-  set best_cost -1
-  set pending   [list $best]
+  set best        [$block findNet $root_name]
+  set best_parent ""
+  set best_driver ""
+  set best_cost   -1
+  set pending     [list $best]
   while {[llength $pending]} {
     set net     [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -46,13 +52,30 @@ foreach record $::lane_macro_clock_pins {
       lassign [pin_location $output] x y
       set cost [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best_cost < 0 || $cost < $best_cost} {
-        set best      $next
-        set best_cost $cost
+        set best        $next
+        set best_parent $net
+        set best_driver $load_inst
+        set best_cost   $cost
       }
     }
   }
-  $iterm connect $best
-  utl::report "SRAM clock $inst_name/$pin_name on [$best getName]"
+
+  if {$best_driver eq ""} {
+    $iterm connect $best
+    utl::report "SRAM clock $inst_name/$pin_name on [$best getName]"
+    continue
+  }
+
+  incr sram_buffers
+  set buffer [odb::dbInst_create $block [$best_driver getMaster] "sram_clkbuf_$sram_buffers"]
+  set leaf   [odb::dbNet_create $block "sram_clknet_$sram_buffers"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $best_parent
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::report "SRAM clock $inst_name/$pin_name on [$leaf getName] below [$best_parent getName]"
 }
 
 # ---------------------------------------------------------------------------
@@ -69,6 +92,10 @@ estimate_parasitics -placement
 # Repair
 # ---------------------------------------------------------------------------
 
+# The HB delay cells are freed for hold repair only. The platform bars them
+# with every other xp cell, and a BUFx2 gives a fraction of their delay, so
+# the SRAM and scan inputs took several buffers each.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

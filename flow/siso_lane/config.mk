@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = siso_lane
 export PLATFORM        = asap7
 
 LANE_ROOT    := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-LANE_SCRIPTS  = $(LANE_ROOT)/flow/scripts
+export LANE_SCRIPTS = $(LANE_ROOT)/flow/scripts
 ASAP7_DIR     = $(FLOW_HOME)/platforms/asap7
 
 # ---------------------------------------------------------------------------
@@ -89,8 +89,10 @@ export POST_RESIZE_TCL         = $(LANE_SCRIPTS)/lane_place_repair.tcl
 export LANE_SCAN_CHAINS        = 4
 export LANE_PORT_BUFFER        = BUFx2_ASAP7_75t_R
 
+# Detailed routing takes about 5 ps of hold from the global-route figure,
+# and the top's flat timing a few more, so hold is repaired to 15 ps.
 export TNS_END_PERCENT         = 100
-export HOLD_SLACK_MARGIN       = 10
+export HOLD_SLACK_MARGIN       = 15
 export SETUP_SLACK_MARGIN      = 0
 
 # ---------------------------------------------------------------------------
@@ -100,3 +102,10 @@ export SETUP_SLACK_MARGIN      = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LANE_SCRIPTS)/lane_pre_cts.tcl
 export POST_CTS_TCL           = $(LANE_SCRIPTS)/lane_post_cts.tcl
+
+# ---------------------------------------------------------------------------
+# Route and final report
+# ---------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(LANE_SCRIPTS)/lane_corner_slack.tcl
+export POST_FINAL_REPORT_TCL = $(LANE_SCRIPTS)/lane_final_report.tcl

@@ -1,0 +1,58 @@
+# ===========================================================================
+# lane_views.tcl
+# Abstract and one-corner timing view of the lane
+# ===========================================================================
+
+# Runs with one corner loaded, since a session with several gives every
+# view the slow corner's clock-to-output.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set stage    $::env(LANE_VIEW_STAGE)
+set view_dir $::env(LANE_VIEW_DIR)
+set corner   $::env(LANE_VIEW_CORNER)
+
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# Driving cells are left out, since write_timing_model counts an input's
+# driving cell into every arc of the view.
+set sdc_file [open $::env(RESULTS_DIR)/$stage.sdc]
+set sdc_text [string map [list "\\\n" " "] [read $sdc_file]]
+close $sdc_file
+set kept [lsearch -all -inline -not -regexp [split $sdc_text "\n"] {^\s*set_driving_cell\M}]
+
+set view_sdc $view_dir/siso_lane_$corner.sdc
+set filtered [open $view_sdc w]
+puts $filtered [join $kept "\n"]
+close $filtered
+read_sdc $view_sdc
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+# The top's tree supplies the source latency.
+set_clock_latency -source 0 [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+write_timing_model -library_name siso_lane_$corner $view_dir/siso_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/siso_lane.lef
+}
+utl::report "Lane $corner view from $stage"
