@@ -322,18 +322,33 @@ test-mode run, since test mode belongs to the scan tests after
 insertion (section 7). The sign-off tool did not set this mutant aside
 on the lane, so it stands as a survivor.
 
+6.8 Point-metric clear of the forward metric unit
+-------------------------------------------------
+
+In the lane's whole sign-off run the draw also held a mutant that sticks
+``!valid_2`` at 0 in the clear of the forward unit's point metrics, so
+that an erased symbol keeps the point metrics of its stored I and Q. The
+forward unit's point metrics feed only the LLR unit, and only for the
+same symbol. An erased symbol leaves with ``out_valid`` low and
+``out_llr`` zero, whatever its LLRs are, and its subset metrics, which
+alone reach alpha, are cleared by a separate term. No output can change.
+The clear remains, so that the LLR pipeline holds no unknown value for
+a word of a window not written since reset, which the four-state run
+checks.
+
 7. Not verified
 ===============
 
 The items below are not verified, or verified only in part.
 
 - Scan test. Scan chains are stitched after synthesis and
-  ``scan_out`` is tied low in the RTL, so no simulation shifts a chain
-  or captures in test mode, and the bench holds ``scan_en`` and
+  ``scan_out`` is tied low in the RTL. The own scan-flush check shifts
+  patterns through every chain of both levels' layout netlists, but no
+  simulation captures in test mode, and the bench holds ``scan_en`` and
   ``test_mode`` low.
-- Gate-level simulation. The sign-off gate-level runs are not yet made
-  on the current netlists of the cluster, and not at all at the lane
-  level.
+- Gate-level simulation at the top. The lane's sign-off run passes the
+  bench on its synthesized and final netlists from three random starts
+  and from all ones, but the top's run has not been made whole.
 - Lane internals. The bench sees the lane only through 6-bit LLRs
   clipped to 31. A fault that changes only LLRs beyond the clip, or a
   warm-up fault that no probe reaches, stays hidden.

@@ -16,16 +16,21 @@ and TNS are setup figures at the slow corner (SS, 0.63 V, 100 C) with
 the flow's own timing unless the run record says otherwise. Clocks are
 ideal before the clock tree. Overflow, DRC and hold are shown as a dash
 where the stage had not been reached. Area is the standard-cell and
-macro area from synthesis.
+macro area of the stage. Rows marked so are whole runs of the sign-off
+command on that layout, with its own extraction.
 
-===  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
-Run  Level         Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
-r1   siso_lane     floorplan   -23.9     n/a       -          -         -    3101        lane_r1_r4.rst
-r2   siso_lane     placement   -71.5     -976      -          -         -    3163        lane_r1_r4.rst
-r4   siso_lane     placement   -3.1      -3.3      -          -         -    3163        lane_r1_r4.rst
-r5   siso_lane     clock tree  +0.2      0         +10.0      -         -    3163        lane_r5_r7.rst
-r6   siso_lane     clock tree  +0.1      0         +10.0      -         -    3103        lane_r5_r7.rst
-r7   siso_lane     placement   0.0       0         -          -         -    3103        lane_r5_r7.rst
-t1   siso_cluster  placement   +39.1     0         -4.0       -         -    2182        top_t1.rst
-===  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
+=====  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
+Run    Level         Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+=====  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
+r1     siso_lane     floorplan   -23.9     n/a       -          -         -    3101        lane_r1_r4.rst
+r2     siso_lane     placement   -71.5     -976      -          -         -    3163        lane_r1_r4.rst
+r4     siso_lane     placement   -3.1      -3.3      -          -         -    3163        lane_r1_r4.rst
+r5     siso_lane     clock tree  +0.2      0         +10.0      -         -    3163        lane_r5_r7.rst
+r6     siso_lane     clock tree  +0.1      0         +10.0      -         -    3103        lane_r5_r7.rst
+r7     siso_lane     placement   0.0       0         -          -         -    3103        lane_r5_r7.rst
+r8     siso_lane     GDS         +6.2      0         +4.7       0         0    3436        lane_r8_r9.rst
+r8 so  siso_lane     sign-off    +6.2      0         +4.9       0         0    3436        lane_r8_r9.rst
+r9     siso_lane     GDS         +14.8     0         +10.6      0         0    3439        lane_r8_r9.rst
+r9 so  siso_lane     sign-off    +14.8     0         +12.3      0         0    3439        lane_r8_r9.rst
+t1     siso_cluster  placement   +39.1     0         -4.0       -         -    2182        top_t1.rst
+=====  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============

@@ -1,0 +1,14 @@
+name,figure,value
+siso_lane,bench_lane_symbols_per_cycle,1
+siso_lane,cell_area_um2,2591.97
+siso_lane,core_area_um2,6560.77
+siso_lane,die_area_um2,6718.46
+siso_lane,excepted_endpoints,0
+siso_lane,exceptions,4
+siso_lane,hold_slack_ns,0.012298
+siso_lane,period_ns,1
+siso_lane,power_mw,50.0855
+siso_lane,setup_slack_ns,0.014774
+siso_lane,synth_cells,19433
+siso_lane,timed_endpoints,7194
+siso_lane,wire_length_um,81349.7
