@@ -9,13 +9,13 @@ is a hardened partition (`siso_lane`, placed eight times), and the top
 level (`siso_cluster`) holds the spine: the south-edge ports, the
 configuration parser, noise scaling, bus stations and output clipping.
 
-<img src="runs/siso_cluster_t1_place.png" height="260"> <img src="runs/siso_lane_r7_place.png" height="260">
+<img src="runs/siso_cluster_t1_place.png" height="260"> <img src="runs/siso_lane_r9_route.png" height="260">
 
-The pictures show the placed top (run t1) and the placed lane (run r7).
+The pictures show the placed top (run t1) and the routed lane (run r9).
 
-**The design is not signed off.** No `signoff` run has yet given SIGNOFF
-PASS at either level. The design has been placed at both levels, and the
-lane's clock tree has been built once, but nothing has been routed yet.
+**The cluster is not signed off.** The lane partition gives SIGNOFF PASS
+(run r9, commit df54e6e). The top level has not passed a whole `signoff`
+run yet; its open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,19 +25,21 @@ are recorded in `runs/`.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Lane clock at SS, placed, with scan, gates, 5% OCV, 30 ps uncertainty | slack at least -50 ps | 0.0 ps | lane r7, f640ed3 |
-| Lane clock after the clock tree, setup at SS and hold at FF | 0 ps | +0.1 ps, +10.0 ps | lane r6 (flow trial) |
+| Lane sign-off, setup at SS and hold at FF, extracted, both modes | 0 ps | +14.8 ps, +12.3 ps | lane r9 sign-off, df54e6e |
+| Lane static IR drop | at most 0.8% | 0.63% VDD, 0.59% VSS | lane r9 sign-off, df54e6e |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS | lane r9 sign-off, df54e6e |
 | Top clock at SS, placed, ideal clocks | 0 ps | +39.1 ps | top t1, f640ed3 |
 | Throughput | 1 symbol per cycle per lane | 1.0 | `signoff --only bench`, 52a8dab |
 | Lane size | about 24,000 cells, ceiling 48,000 | 19,439 cells after synthesis | lane r6 |
 | Spine size | about 15,000 cells, ceiling 30,000 | 17,935 cells after synthesis | top t1 |
 | Cluster size | about 207,000 cells | 173,447 cells with LANES = 8 | lane r6, top t1 |
-| Partition utilisation | 52% | 50.3% placed, 52.5% after the tree | lane r6 |
+| Partition utilisation | 52% | 52.4% routed | lane r9 |
 | SLVT share | at most 28% at each level | 0% in the lane and in the spine | `make slvt-share`, lane r8 and top placement |
 | Spine latency | at most 5 cycles each way, equal on all lanes | 4 in and 4 out on every lane, by simulation of the synthesized top | `make spine-latency`, top synthesis of run t2 |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage,mutants`, 52a8dab |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | same run |
-| Static IR drop | 0.8% lane, 2.2% top | not run | |
-| Sign-off | SIGNOFF PASS at both levels | not run whole | |
+| Top static IR drop | at most 2.2% | not run | |
+| Top sign-off | SIGNOFF PASS | not run whole | |
 
 The number of lanes stays at 8. Eight lanes give 173,447 cells after
 synthesis and four would give about 87,000, so eight come nearer the
@@ -94,10 +96,7 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
 
 ## Open items
 
-- Clock tree, routing and GDS at both levels, the lane's views from its
-  routed database, and whole `signoff` runs at both levels.
-- Scan at the top level, and the scan shift simulation through every
-  chain.
+- The top level's clock tree, routing and whole `signoff` run.
 - Flat timing across both levels, the per-partition budgets rebudgeted
   from it, and the bus plan confirmed by netlist simulation.
 - Static IR drop at both levels.
