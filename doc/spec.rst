@@ -420,6 +420,10 @@ by the step, and the gates are open while the core is in reset.
 7. Floorplan
 ============
 
+The RTL is frozen. The outlines below are fixed with it, and a later
+change of the RTL needs a reason from a report, a review or a failing
+test.
+
 7.1 Partition
 -------------
 

@@ -7,6 +7,11 @@
 Top run t1: first placement
 ===============================
 
+The first synthesis of both levels gave 19,439 cells for the lane and
+17,935 for the spine, so eight lanes make 173,447 cells and four would
+make about 87,000. The number of lanes stays at 8, the nearer to the
+planned 207,000.
+
 The top was synthesized with the lane as a black box and placed with
 abstracts written from the lane's placement database (one OpenROAD
 session per corner). Flat synthesis merged the valid and reset registers

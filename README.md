@@ -88,6 +88,14 @@ Stages rerun only when the content of their inputs changes.
 | `doc/verification.rst` | model, bench runs, own checks and what is not verified |
 | `runs/runs.rst` | table of implementation runs, with a record of each |
 
+## RTL freeze
+
+The RTL is frozen at the state that the lane's signed-off run r9 was
+built from (commit 976304e). The partition outline (77.76 x 86.40 um),
+the spine width (20.304 um) and the die (177.984 x 400.68 um) are fixed
+with it and derived in the specification, section 7. A later RTL change
+needs a reason from a report, a review or a failing test.
+
 ## Names
 
 The lanes are instances `g_lane[0].u_lane` to `g_lane[7].u_lane` of a
@@ -100,4 +108,3 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
 - Flat timing across both levels, the per-partition budgets rebudgeted
   from it, and the bus plan confirmed by netlist simulation.
 - Static IR drop at both levels.
-- RTL freeze is not declared.
