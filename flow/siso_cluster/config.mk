@@ -6,6 +6,8 @@
 TOP_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 TOP_FLOW  := $(TOP_ROOT)/flow/siso_cluster
 
+export TOP_FLOW_DIR = $(TOP_FLOW)
+
 # ---------------------------------------------------------------------------
 # Design
 # ---------------------------------------------------------------------------
@@ -19,6 +21,7 @@ export VERILOG_FILES          = $(TOP_ROOT)/rtl/siso_cluster.sv \
                                 $(sort $(wildcard $(TOP_ROOT)/rtl/spine/*.sv)) \
                                 $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv))
 export SDC_FILE               = $(TOP_ROOT)/constraints/siso_cluster_flow.sdc
+export TOP_FLOW_SDC           = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Flat synthesis merges the equal valid and reset registers of the eight
@@ -36,9 +39,11 @@ export SYNTH_ARGS             = -noabc
 # Lane views
 # ---------------------------------------------------------------------------
 
-# The lane is a black box here, read as the abstract of its placed or later
-# layout, one Liberty view a corner.
-export LANE_VIEWS            ?= $(TOP_ROOT)/build/siso_cluster/lane_views
+# The lane is a black box here, read as the abstract of its layout, one
+# Liberty view a corner. The lane's own views win once they exist; until
+# then the views come from its latest stage (make top-lane-views).
+LANE_FINAL_VIEWS             := $(TOP_ROOT)/build/siso_lane/views
+export LANE_VIEWS            ?= $(if $(wildcard $(LANE_FINAL_VIEWS)/siso_lane.lef),$(LANE_FINAL_VIEWS),$(TOP_ROOT)/build/siso_cluster/lane_views)
 export SYNTH_BLACKBOXES       = siso_lane
 export ADDITIONAL_LEFS        = $(LANE_VIEWS)/siso_lane.lef
 export ADDITIONAL_LIBS        = $(LANE_VIEWS)/siso_lane_slow.lib
@@ -92,21 +97,55 @@ export POST_PDN_TCL           = $(TOP_FLOW)/bumps.tcl
 export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW)/layer_rc.tcl
 
 # ---------------------------------------------------------------------------
-# Routing and placement
+# Scan
 # ---------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER      = M2
-export MAX_ROUTING_LAYER      = M7
-export PLACE_DENSITY          = 0.55
+export POST_FLOORPLAN_TCL     = $(TOP_FLOW)/scan_swap.tcl
 
-# The strip logic and the bus stations are fenced for global placement.
-# Timing-driven placement would add buffers outside every fence, and the
-# flow's port buffers would come too late to join one, so the fence hook
-# removes the synthesis buffers and buffers the ports itself.
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# The strip logic is fenced for global placement. Timing-driven placement
+# would add buffers outside the fence, and the flow's port buffers would
+# come too late to join it, so the fence hook removes the synthesis buffers
+# and buffers the ports itself. Routability-driven placement inflated the
+# fenced cells to the strip's whole area and diverged.
+export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS      = 1
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/fence_spine.tcl
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/unfence_spine.tcl
-export HOLD_SLACK_MARGIN      = 10
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place_post.tcl
+export POST_RESIZE_TCL        = $(TOP_FLOW)/place_repair.tcl
+
+# The first layout read 9.6 ps of hold short at FF after extraction, on
+# lane outputs into the clip stations, where the flow had seen +9.8.
+export HOLD_SLACK_MARGIN      = 25
+export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
+
+# Station nets in the spine came out of detailed routing with up to 28%
+# more slew than their global route promised. Repair keeps a margin.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Leaves of 50 um along the spine gave clock-pin slews of 73 ps at TT,
+# over the 60 that sign-off allows.
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 25
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7

@@ -15,7 +15,10 @@
 
 # The flow buffers the ports only after this hook, which would leave the
 # buffers outside every fence and so out of the strip. Buffers are removed
-# and the ports buffered here instead, with DONT_BUFFER_PORTS set.
+# and the ports buffered here instead, with DONT_BUFFER_PORTS set. The flow
+# also sets its dont-use list only after this hook. Without it the port
+# buffers came out as HB3xp67 delay cells.
+set_dont_use $::env(DONT_USE_CELLS)
 remove_buffers
 buffer_ports
 

@@ -1,8 +1,8 @@
 # ===========================================================================
 # picture.tcl
-# DEF of the placed top for the layout picture
+# DEF of one stage of the top for the layout picture
 # ===========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $::env(PICTURE_STAGE).odb $::env(PICTURE_STAGE).sdc
 write_def $::env(PICTURE_DEF)

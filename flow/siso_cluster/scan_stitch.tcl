@@ -115,6 +115,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   # reached through the port buffer
   set sink [$block findBTerm "scan_out\[$chain\]"]
   set net  [$sink getNet]
+  set port $sink
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -135,15 +136,26 @@ for {set chain 0} {$chain < 4} {incr chain} {
       utl::error FLW 934 "scan_out\[$chain\] is driven by $driver_master, not a tie cell"
     }
   }
-  if {[$sink getClassName] eq "dbBTerm"} {
-    utl::error FLW 935 "scan_out\[$chain\] has no port buffer"
-  }
   $sink disconnect
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
-  $sink connect [net_of [$last_lane findITerm "scan_out\[$chain\]"] "lane_scan_out_$chain"]
+  set tail [net_of [$last_lane findITerm "scan_out\[$chain\]"] "lane_scan_out_$chain"]
+
+  # buffer_ports leaves a tied output alone, so the port gets its buffer
+  # here, at the pin, and no lane drives the port's load.
+  if {$sink eq $port} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    set pin    [$port getBBox]
+    $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tail
+    set tail [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$buffer findITerm Y] connect $tail
+  }
+  $sink connect $tail
 
   puts $chain_file "$chain [$last_lane getName]"
   utl::report "Scan chain $chain: [llength $order] spine flops, then lanes 0 to 7"
