@@ -154,4 +154,5 @@ include flow/siso_cluster.mk
 include model/model.mk
 include tests/tests.mk
 include checks/checks.mk
+include checks/flat.mk
 include ci.mk

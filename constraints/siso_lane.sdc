@@ -69,28 +69,32 @@ set_load 10 [all_outputs]
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# The spine's lane station registers sit beside the pins, so both sides
-# get 60% of the period from the mean clock arrival.
+# Rebudgeted once from flat timing of both levels: the spine gets 50% of
+# the period from the mean clock arrival. Outputs must hold 20 ps after
+# the mean clock at the lane's registers, because the top's clock reaches
+# the clip stations before the lanes' registers.
 source /opt/signoff/sdc.tcl
-set lane_outside [at_mean_arrival core_clk]
-set lane_budget  [expr {0.6 * $lane_period}]
+set lane_outside    [at_mean_arrival core_clk]
+set lane_budget     [expr {0.5 * $lane_period}]
+set lane_input_min  0
+set lane_output_min -20
 
 # Symbol inputs and reset
 set lane_symbol_inputs [get_ports {in_* rst_n}]
-set_input_delay {*}$lane_outside -max $lane_budget $lane_symbol_inputs
-set_input_delay {*}$lane_outside -min 0            $lane_symbol_inputs
+set_input_delay {*}$lane_outside -max $lane_budget    $lane_symbol_inputs
+set_input_delay {*}$lane_outside -min $lane_input_min $lane_symbol_inputs
 
 # LLR outputs
 set lane_llr_outputs [get_ports out_*]
-set_output_delay {*}$lane_outside -max $lane_budget $lane_llr_outputs
-set_output_delay {*}$lane_outside -min 0            $lane_llr_outputs
+set_output_delay {*}$lane_outside -max $lane_budget     $lane_llr_outputs
+set_output_delay {*}$lane_outside -min $lane_output_min $lane_llr_outputs
 
 # Test inputs
 set lane_test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$lane_outside -max $lane_budget $lane_test_inputs
-set_input_delay {*}$lane_outside -min 0            $lane_test_inputs
+set_input_delay {*}$lane_outside -max $lane_budget    $lane_test_inputs
+set_input_delay {*}$lane_outside -min $lane_input_min $lane_test_inputs
 
 # Scan outputs
 set lane_test_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$lane_outside -max $lane_budget $lane_test_outputs
-set_output_delay {*}$lane_outside -min 0            $lane_test_outputs
+set_output_delay {*}$lane_outside -max $lane_budget     $lane_test_outputs
+set_output_delay {*}$lane_outside -min $lane_output_min $lane_test_outputs

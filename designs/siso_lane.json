@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/siso_clock_gate.sv",
     "rtl/lane/siso_acs.sv",
+    "rtl/lane/siso_check_arm.sv",
     "rtl/lane/siso_bmu.sv",
     "rtl/lane/siso_llr.sv",
     "rtl/lane/siso_metric_store.sv",

@@ -28,20 +28,45 @@ Ports              Input delay (ps)    Output delay (ps)
 Every partition input is registered at the pin, and every partition
 output leaves a register beside the pin. On the spine side, each input is
 driven by a lane station and each output goes to a clip station, both
-placed beside the partition's edge. Each side therefore needs one
-register's clock-to-output or setup time and a few micrometres of wire.
-The period is split 60% to the spine and 40% to the partition in both
-directions, which leaves the partition 400 ps minus 30 ps of uncertainty
+placed beside the partition's edge. The lane was implemented with the
+period split 60% to the spine and 40% to the partition in both
+directions, which left the partition 400 ps minus 30 ps of uncertainty
 for a path from its pin to a register or from a register to its pin.
+
+3. Rebudget from flat timing
+============================
+
+The flat timing check (``make flat-timing``) read both routed levels
+with the top's and each lane's parasitics. Counted from the mean clock
+arrival at each lane's own registers at SS, it measured the figures
+below over all eight lanes.
+
+====================================  ==========  ====================================
+Figure                                Value (ps)  Meaning
+====================================  ==========  ====================================
+Latest input arrival                  406         ``in_q[0]`` of lane 5, spine side
+Latest arrival a lane accepts         616         ``rst_n``, lane side
+Latest output a lane drives           284         ``scan_out``, lane side
+Earliest output time the top needs    530         ``out_llr[7]`` of lane 7, spine side
+Earliest input arrival at FF          -13         ``in_valid``, spine side
+Latest output hold the top needs, FF  16          clip stations, spine side
+====================================  ==========  ====================================
+
+The budgets were therefore set once more, as listed below. Each side
+keeps at least 94 ps of margin at the maximum. The input minimum stays 0,
+although ``in_valid`` arrives 13 ps early at FF. The lane's own hold
+margin covers it (the flat check shows +46 ps into the lanes), but a
+budget of -30 ps failed the lane's sign-off hold by 18 ps on
+``scan_in``, so the minimum of -20 ps waits for the next implementation
+of the lane.
 
 =================================  ==================  ==================
 Partition ports                    Input delay (ps)    Output delay (ps)
 =================================  ==================  ==================
-``in_*``, ``rst_n``, test inputs   0 to 600            n/a
-``out_*``, ``scan_out``            n/a                 0 to 600
+``in_*``, ``rst_n``, test inputs   0 to 500            n/a
+``out_*``, ``scan_out``            n/a                 -20 to 500
 =================================  ==================  ==================
 
-Mode ``shift`` keeps 60% of its 10 ns period. The budgets are counted
-from the mean clock arrival at the partition's registers. They are to be
-rebudgeted once from flat timing across both levels, which has not run
-yet.
+Mode ``shift`` keeps the same fractions of its 10 ns period. The flow
+still builds the lane against the first budgets, which are tighter at
+the maximum.

@@ -21,7 +21,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name   = "siso_lane"
-report = "build/so/lane_pass/report.json"
+report = "build/so/lane_pass3/report.json"
 lef    = "build/siso_lane/views/siso_lane.lef"
 gds    = "build/siso_lane/results/asap7/siso_lane/base/6_final.gds"
 lib    = { slow = "build/siso_lane/views/siso_lane_slow.lib", fast = "build/siso_lane/views/siso_lane_fast.lib", typical = "build/siso_lane/views/siso_lane_typical.lib" }

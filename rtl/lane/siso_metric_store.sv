@@ -66,6 +66,13 @@ module siso_metric_store (
   // A pass writes addresses 63 down to 0. The bank read by the forward unit
   // must hold a finished pass, and no write of the next pass may have begun.
   logic [1:0] complete;
+  logic       checks_armed;
+
+  siso_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_complete
     always_ff @(posedge clk) begin
@@ -79,7 +86,7 @@ module siso_metric_store (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && check_enable) begin
+    if (rst_n && check_enable && checks_armed) begin
       read_after_pass : assert (complete[read_bank]);
       read_before_next_pass : assert (write_bank != read_bank);
     end

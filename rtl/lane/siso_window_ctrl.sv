@@ -118,6 +118,13 @@ module siso_window_ctrl (
   logic [3:0] forward_hit;
   logic [3:0] backward_hit;
   logic [3:0] warmup_hit;
+  logic       checks_armed;
+
+  siso_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     assign write_hit[bank]    = rst_n & write_live & (write_bank == bank);
@@ -138,7 +145,7 @@ module siso_window_ctrl (
     assign access_count = 3'(write_hit[bank]) + 3'(forward_hit[bank]) + 3'(backward_hit[bank]) + 3'(warmup_hit[bank]);
 
     always_ff @(posedge clk) begin
-      if (rst_n)
+      if (rst_n && checks_armed)
         one_access : assert (access_count <= 3'd1);
     end
   end

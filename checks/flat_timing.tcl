@@ -1,0 +1,275 @@
+# ===========================================================================
+# flat_timing.tcl
+# Flat timing of the cluster and its lanes, one corner
+# ===========================================================================
+
+set corner      $::env(FLAT_CORNER)
+set side        $::env(FLAT_SIDE)
+set block       $::env(FLAT_BLOCK)
+set results_dir $::env(FLAT_RESULTS)
+
+proc result {args} {
+  puts "RESULT [join $args \t]"
+}
+
+proc stop {message} {
+  puts "CANNOT-RUN $message"
+  exit 2
+}
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+set liberty_files $::env(FLAT_LIBERTY)
+set top_netlist   $::env(FLAT_TOP_NETLIST)
+set top_spef      $::env(FLAT_TOP_SPEF)
+set block_netlist $::env(FLAT_BLOCK_NETLIST)
+set block_spef    $::env(FLAT_BLOCK_SPEF)
+set instance_spef $::env(FLAT_INSTANCE_SPEF)
+set sdc_file      $::env(FLAT_SDC)
+
+foreach file [concat $liberty_files $top_netlist $top_spef $block_netlist $block_spef $sdc_file] {
+  if {![file readable $file]} {
+    stop "missing file $file"
+  }
+}
+dict for {name file} $instance_spef {
+  if {![file readable $file]} {
+    stop "missing file $file, the SPEF of $name"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Netlists
+# ---------------------------------------------------------------------------
+
+suppress_msg 1212
+foreach file $liberty_files {
+  read_liberty $file
+}
+
+read_verilog $block_netlist
+read_verilog $top_netlist
+if {![link_design $::env(FLAT_TOP)]} {
+  stop "link of $::env(FLAT_TOP) failed"
+}
+
+set blocks [get_cells -quiet -filter "ref_name == $block" *]
+if {![llength $blocks]} {
+  stop "no instance of $block in the top netlist"
+}
+foreach instance $blocks {
+  if {![get_property $instance is_hierarchical]} {
+    stop "[get_full_name $instance] is not linked to the netlist of $block"
+  }
+}
+result blocks [llength $blocks]
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+read_spef $top_spef
+foreach instance $blocks {
+  set name [get_full_name $instance]
+  set spef $block_spef
+  if {[dict exists $instance_spef $name]} {
+    set spef [dict get $instance_spef $name]
+  }
+  read_spef -path $name $spef
+  result spef $name $spef
+}
+
+# The tree's dummy loads drive no net and have nothing to annotate. Every
+# other unannotated driver counts.
+with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $listing -> unannotated]} {
+  stop "no parasitic annotation report"
+}
+regexp {Found (\d+) partially unannotated drivers} $listing -> partial
+set loaded   0
+set floating 0
+set channel [open $results_dir/unannotated.rpt w]
+foreach line [split $listing \n] {
+  if {![string match " *" $line]} continue
+  set driver [get_pins -quiet [string trim $line]]
+  set net    [expr {$driver eq "" ? "NULL" : [$driver net]}]
+  if {$driver ne "" && ($net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] < 2)} {
+    incr floating
+    puts $channel "floating [string trim $line]"
+  } else {
+    incr loaded
+    puts $channel "loaded   [string trim $line]"
+  }
+}
+close $channel
+result unannotated $loaded $floating $partial
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# The sign-off SDC measures the mean clock arrival only once the tree is
+# built, and it is built in both levels' layouts.
+set ::SIGNOFF_MODE      $::env(FLAT_MODE)
+set ::clock_tree_built  1
+source $sdc_file
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Path groups
+# ---------------------------------------------------------------------------
+
+set block_names [lmap instance $blocks { get_full_name $instance }]
+
+proc block_of {object} {
+  global block_names
+  set name [get_full_name $object]
+  foreach block_name $block_names {
+    if {[string first $block_name/ $name] == 0} {
+      return $block_name
+    }
+  }
+  return ""
+}
+
+# The leaf pins inside the lane on a partition pin's net: its loads for an
+# input, its driver for an output.
+proc inner_pins {pin} {
+  set block_name [block_of $pin]
+  set port       [string range [get_full_name $pin] [string length $block_name/] end]
+  set direction  [expr {[get_property $pin direction] eq "output" ? "output" : "input"}]
+  set found {}
+  foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $block_name/$port]] {
+    if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq $direction} {
+      lappend found $leaf
+    }
+  }
+  return $found
+}
+
+# Clock pins are left out. Their net is part of the tree, not a budget.
+set block_inputs  {}
+set block_outputs {}
+foreach instance $blocks {
+  foreach pin [get_pins -of_objects $instance] {
+    set leaves [inner_pins $pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend block_outputs $pin
+    } elseif {[llength $leaves] && ![sta::is_clock [lindex $leaves 0]]} {
+      lappend block_inputs $pin
+    }
+  }
+}
+
+set block_cells {}
+foreach cell [all_registers -cells] {
+  if {[block_of $cell] ne ""} {
+    lappend block_cells $cell
+  }
+}
+
+proc report_group {group args} {
+  global side results_dir
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $ends]} {
+    result path $group none
+    return
+  }
+  set end [lindex $ends 0]
+  set start_pin [get_property $end startpoint]
+  set end_pin   [get_property $end endpoint]
+  result path $group [format %.1f [get_property $end slack]] [get_full_name $start_pin] [get_full_name $end_pin]
+  sta::redirect_file_begin $results_dir/$group.rpt
+  sta::report_path_end $end
+  sta::redirect_file_end
+}
+
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_digits  1
+
+# Partition pins are hierarchical here, so -through them selects exactly
+# the paths that cross the boundary.
+report_group all
+report_group into_lanes  -through $block_inputs
+report_group out_of_lanes -through $block_outputs
+report_group inside_lanes -from $block_cells -to $block_cells
+
+set reference [lindex [array names ::clock_arrival::chosen] 0]
+result reference [format %.1f [mean_clock_arrival [lindex [split $reference ,] 0]]] [lindex [split $reference ,] 1]
+
+set failing [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+set channel [open $results_dir/failing.tsv w]
+foreach end $failing {
+  puts $channel [join [list [format %.1f [get_property $end slack]] [get_full_name [get_property $end startpoint]] \
+    [get_full_name [get_property $end endpoint]]] \t]
+}
+close $channel
+result failing_endpoints [llength $failing]
+
+# ---------------------------------------------------------------------------
+# Partition pins
+# ---------------------------------------------------------------------------
+
+# Times are counted from the mean clock arrival at each lane's registers,
+# midway between early and late, as the partition's own budgets are.
+# Macros are no sinks of the tree and are left out of the mean.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set clock_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set block_name [block_of $pin]
+  if {$block_name eq ""} continue
+  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
+  dict lappend clock_pins $block_name $pin
+}
+
+# Arrival and required time at the lane's side of each boundary net: its
+# loads inside the lane for an input, its driver inside for an output.
+proc pin_times {pins} {
+  global side
+  set arrival  {}
+  set required {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set time  [get_property $pin arrival_${side}_$edge]
+      set slack [get_property $pin slack_${side}_$edge]
+      if {![string is double -strict $time] || ![string is double -strict $slack] || abs($slack) > 1e20} continue
+      lappend arrival $time
+      lappend required [expr {$side eq "max" ? $time + $slack : $time - $slack}]
+    }
+  }
+  if {![llength $arrival]} {
+    return {}
+  }
+  set pick [expr {$side eq "max" ? "max" : "min"}]
+  set need [expr {$side eq "max" ? "min" : "max"}]
+  return [list [tcl::mathfunc::$pick {*}$arrival] [tcl::mathfunc::$need {*}$required]]
+}
+
+set channel [open $results_dir/boundary.tsv w]
+puts $channel [join {lane pin direction clock_mean arrival required slack} \t]
+foreach instance $blocks {
+  set block_name [get_full_name $instance]
+  set clock_mean [mean_arrival [dict get $clock_pins $block_name]]
+  foreach pin [concat $block_inputs $block_outputs] {
+    if {[block_of $pin] ne $block_name} continue
+    set direction [get_property $pin direction]
+    set port      [string range [get_full_name $pin] [string length $block_name/] end]
+    set times     [pin_times [inner_pins $pin]]
+    if {![llength $times]} continue
+    lassign $times arrival required
+    set slack [expr {$side eq "max" ? $required - $arrival : $arrival - $required}]
+    puts $channel [join [list $block_name $port $direction [format %.1f $clock_mean] \
+      [format %.1f [expr {$arrival - $clock_mean}]] [format %.1f [expr {$required - $clock_mean}]] [format %.1f $slack]] \t]
+  }
+}
+close $channel
+result boundary $results_dir/boundary.tsv
