@@ -16,8 +16,9 @@ and TNS are setup figures at the slow corner (SS, 0.63 V, 100 C) with
 the flow's own timing unless the run record says otherwise. Clocks are
 ideal before the clock tree. Overflow, DRC and hold are shown as a dash
 where the stage had not been reached. Area is the standard-cell and
-macro area of the stage. Rows marked so are whole runs of the sign-off
-command on that layout, with its own extraction.
+macro area of the stage, for the top without the lanes. Rows marked so
+are runs of the sign-off command on that layout, with its own
+extraction, and their DRC count is that of the kit's deck.
 
 =====  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
 Run    Level         Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -33,4 +34,7 @@ r8 so  siso_lane     sign-off    +6.2      0         +4.9       0         0    3
 r9     siso_lane     GDS         +14.8     0         +10.6      0         0    3439        lane_r8_r9.rst
 r9 so  siso_lane     sign-off    +14.8     0         +12.3      0         0    3439        lane_r8_r9.rst
 t1     siso_cluster  placement   +39.1     0         -4.0       -         -    2182        top_t1.rst
+tA     siso_cluster  placement   +4.0      0         -          0         -    2244        top_tA_tE.rst
+tD so  siso_cluster  sign-off    +26.4     0         -9.6       0         0    n/a         top_tA_tE.rst
+tE so  siso_cluster  sign-off    +34.9     0         +15.7      0         50   2812        top_tA_tE.rst
 =====  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
