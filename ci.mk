@@ -17,7 +17,7 @@ CI_STEPS = \
   "lane-place"     "$(MAKE) --no-print-directory lane-place NUM_CORES=$(NUM_CORES)" \
   "lane-check"     "$(MAKE) --no-print-directory lane-check NUM_CORES=$(NUM_CORES)" \
   "lane-early"     "signoff run signoff/siso_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(CI_OUT)/lane_early" \
-  "top-lane-views" "$(MAKE) --no-print-directory top-lane-views NUM_CORES=$(NUM_CORES)" \
+  "lane-views"     "$(MAKE) --no-print-directory lane-views NUM_CORES=$(NUM_CORES)" \
   "top-synth"      "$(MAKE) --no-print-directory top-synth NUM_CORES=$(NUM_CORES)" \
   "top-early"      "signoff run signoff/siso_cluster.toml --early $(CI_TOP_SYN) --out $(CI_OUT)/top_early"
 
