@@ -143,6 +143,19 @@ $(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/route.done $(CLUSTER_STAMPS)/fin
 	$(CLUSTER_ORFS) $(CLUSTER_GDS_ARGS) finish
 	touch $@
 
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+# Buffers the slow nets and clock pins of the routed top into the variant
+# eco, and gives it the flow's final report and GDS.
+.PHONY: top-eco
+top-eco:
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(CLUSTER_RESULTS) \
+	  RUN_SCRIPT=$(CLUSTER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-6_report
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco $(CLUSTER_GDS_ARGS) do-gds
+
 .PHONY: top-check top-picture
 
 CLUSTER_CHECK_ODB ?= $(CLUSTER_RESULTS)/3_place.odb

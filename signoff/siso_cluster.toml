@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/siso_cluster/results/asap7/siso_cluster/base/1_2_yosys.v"
-odb   = "build/siso_cluster/results/asap7/siso_cluster/base/6_final.odb"
-gds   = "build/siso_cluster/results/asap7/siso_cluster/base/6_final.gds"
+odb   = "build/siso_cluster/results/asap7/siso_cluster/eco/6_final.odb"
+gds   = "build/siso_cluster/results/asap7/siso_cluster/eco/6_final.gds"
 
 [[macro]]
 name  = "fakeram7_64x28"
