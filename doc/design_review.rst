@@ -49,7 +49,7 @@ requirement was eased.
      - medium
      - A flow SDC with case analysis on ``scan_en`` or ``test_mode`` stops OpenSTA clocking through ASAP7 clock gates, so shift hold is never repaired.
      - The flow SDC leaves both free. Only the sign-off modes apply case analysis.
-     - Sign-off hold in mode ``shift`` at the fast corner (open until the first routed run).
+     - Sign-off hold in mode ``shift`` at the fast corner, met at both levels.
    * - R6
      - high
      - Six macros in one column need 80 um plus halos, the whole planned 80 um outline.
@@ -59,12 +59,12 @@ requirement was eased.
      - high
      - Feeding the partition's IR analysis over its M5 pin straps counts the drop along those straps at neither level.
      - The partition is analysed fed at the top's via-stack landing points.
-     - Partition ``ir`` check (open until the first routed run).
+     - Partition ``ir`` check fed at the 560 VDD and 576 VSS landing points (0.63%).
    * - R8
      - medium
      - The macros alone draw 128 mW. A top grid fed as in the kit's example exceeds a 2.0% share.
      - The drop is shared 0.8% partition and 2.2% top, with wide M9 and bumps at 35 um or closer over the macro columns.
-     - Top ``ir`` check (open until the first routed run).
+     - Top ``ir`` check, which reads the lanes' power but fails its 2.2% share (4.58%).
    * - C1
      - high
      - With noise scale 0.5 a noise-free +3A arrives as +1.5A, and a lane with fixed levels decides +A, giving a confident wrong LLR.
@@ -83,8 +83,8 @@ requirement was eased.
    * - C4
      - medium
      - The top IR analysis could load the grid without the lanes' 16 mW of SRAM and their logic.
-     - The sign-off tool counts each hardened block with its own run's power. The top run is to be read for it.
-     - Top ``ir`` check (open until the first routed run).
+     - The sign-off tool counts each hardened block with its own run's power, 412 mW for the cluster in all.
+     - Top ``ir`` check, which reads the lanes' power but fails its 2.2% share (4.58%).
    * - C5
      - medium
      - A reset pipeline could release old LLRs after a short reset, or clear the first symbols after it.
