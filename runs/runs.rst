@@ -20,21 +20,22 @@ macro area of the stage, for the top without the lanes. Rows marked so
 are runs of the sign-off command on that layout, with its own
 extraction, and their DRC count is that of the kit's deck.
 
-=====  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
-Run    Level         Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-=====  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
-r1     siso_lane     floorplan   -23.9     n/a       -          -         -    3101        lane_r1_r4.rst
-r2     siso_lane     placement   -71.5     -976      -          -         -    3163        lane_r1_r4.rst
-r4     siso_lane     placement   -3.1      -3.3      -          -         -    3163        lane_r1_r4.rst
-r5     siso_lane     clock tree  +0.2      0         +10.0      -         -    3163        lane_r5_r7.rst
-r6     siso_lane     clock tree  +0.1      0         +10.0      -         -    3103        lane_r5_r7.rst
-r7     siso_lane     placement   0.0       0         -          -         -    3103        lane_r5_r7.rst
-r8     siso_lane     GDS         +6.2      0         +4.7       0         0    3436        lane_r8_r9.rst
-r8 so  siso_lane     sign-off    +6.2      0         +4.9       0         0    3436        lane_r8_r9.rst
-r9     siso_lane     GDS         +14.8     0         +10.6      0         0    3439        lane_r8_r9.rst
-r9 so  siso_lane     sign-off    +14.8     0         +12.3      0         0    3439        lane_r8_r9.rst
-t1     siso_cluster  placement   +39.1     0         -4.0       -         -    2182        top_t1.rst
-tA     siso_cluster  placement   +4.0      0         -          0         -    2244        top_tA_tE.rst
-tD so  siso_cluster  sign-off    +26.4     0         -9.6       0         0    n/a         top_tA_tE.rst
-tE so  siso_cluster  sign-off    +34.9     0         +15.7      0         50   2812        top_tA_tE.rst
-=====  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
+=========  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
+Run        Level         Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+=========  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
+r1         siso_lane     floorplan   -23.9     n/a       -          -         -    3101        lane_r1_r4.rst
+r2         siso_lane     placement   -71.5     -976      -          -         -    3163        lane_r1_r4.rst
+r4         siso_lane     placement   -3.1      -3.3      -          -         -    3163        lane_r1_r4.rst
+r5         siso_lane     clock tree  +0.2      0         +10.0      -         -    3163        lane_r5_r7.rst
+r6         siso_lane     clock tree  +0.1      0         +10.0      -         -    3103        lane_r5_r7.rst
+r7         siso_lane     placement   0.0       0         -          -         -    3103        lane_r5_r7.rst
+r8         siso_lane     GDS         +6.2      0         +4.7       0         0    3436        lane_r8_r9.rst
+r8 so      siso_lane     sign-off    +6.2      0         +4.9       0         0    3436        lane_r8_r9.rst
+r9         siso_lane     GDS         +14.8     0         +10.6      0         0    3439        lane_r8_r9.rst
+r9 so      siso_lane     sign-off    +14.8     0         +12.3      0         0    3439        lane_r8_r9.rst
+t1         siso_cluster  placement   +39.1     0         -4.0       -         -    2182        top_t1.rst
+tA         siso_cluster  placement   +4.0      0         -          0         -    2244        top_tA_tE.rst
+tD so      siso_cluster  sign-off    +26.4     0         -9.6       0         0    n/a         top_tA_tE.rst
+tE so      siso_cluster  sign-off    +34.9     0         +15.7      0         50   2812        top_tA_tE.rst
+tE eco so  siso_cluster  sign-off    +28.6     0         +14.6      0         50   2813        top_eco.rst
+=========  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
