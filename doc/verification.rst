@@ -346,9 +346,11 @@ The items below are not verified, or verified only in part.
   patterns through every chain of both levels' layout netlists, but no
   simulation captures in test mode, and the bench holds ``scan_en`` and
   ``test_mode`` low.
-- Gate-level simulation at the top. The lane's sign-off run passes the
-  bench on its synthesized and final netlists from three random starts
-  and from all ones, but the top's run has not been made whole.
+- Gate-level simulation of the lane inside the top. Both levels' sign-off
+  runs pass the bench on their synthesized and final netlists from three
+  random starts and from all ones, but at the top the lanes are
+  simulated as their RTL, so no run simulates all eight lane netlists
+  with the spine's.
 - Lane internals. The bench sees the lane only through 6-bit LLRs
   clipped to 31. A fault that changes only LLRs beyond the clip, or a
   warm-up fault that no probe reaches, stays hidden.

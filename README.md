@@ -34,7 +34,7 @@ are recorded in `runs/`, and "so" marks a run of the `signoff` command.
 | Top setup at SS and hold at FF, extracted | 0 ps | +28.6 ps, +14.6 ps | top E with ECO, so, 52f0de8 |
 | Flat timing across both levels | 0 ps | +14.3 ps setup at SS, +0.4 ps hold at FF | `make flat-timing` on top E and lane r9 |
 | Top static IR drop | at most 2.2% | 4.58% VDD, 4.57% VSS (not met) | top E with ECO, so, 52f0de8 |
-| Top sign-off | SIGNOFF PASS | not met, see `signoff/pending` | top E with ECO, so, 52f0de8 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, equiv, rtl, ir and drc open in `signoff/pending` | top E with ECO, so, 52f0de8 |
 | Throughput | 1 symbol per cycle per lane | 1.0 | bench workload, every so run |
 | Lane size | about 24,000 cells, ceiling 48,000 | 19,433 cells after synthesis | lane r9 so |
 | Spine size | about 15,000 cells, ceiling 30,000 | 17,935 cells after synthesis | top E with ECO, so, 52f0de8 |
