@@ -155,4 +155,5 @@ include model/model.mk
 include tests/tests.mk
 include checks/checks.mk
 include checks/flat.mk
+include flow/handoff.mk
 include ci.mk

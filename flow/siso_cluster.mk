@@ -156,6 +156,36 @@ top-eco:
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-6_report
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco $(CLUSTER_GDS_ARGS) do-gds
 
+# ---------------------------------------------------------------------------
+# Views for the next level
+# ---------------------------------------------------------------------------
+
+# The ECO run gives the fill stage's constraints but no 6_final.sdc. The
+# flow's own finish makes that file as a plain copy, and so does this rule.
+CLUSTER_ECO_RESULTS = $(CLUSTER_BUILD)/results/asap7/siso_cluster/eco
+
+$(CLUSTER_ECO_RESULTS)/6_final.sdc: $(CLUSTER_ECO_RESULTS)/6_1_fill.sdc
+	cp $< $@
+
+# Each Liberty view comes from a session of its own with one corner and
+# the lanes' view of that corner loaded. The views are written aside and
+# moved into place together.
+CLUSTER_VIEWS     ?= $(CLUSTER_BUILD)/views
+CLUSTER_VIEW_WORK  = $(CLUSTER_VIEWS)/work
+CLUSTER_VIEW_RUN   = $(CLUSTER_ORFS) FLOW_VARIANT=eco CORNERS= RUN_SCRIPT=$(CLUSTER_ROOT)/flow/scripts/top_views.tcl \
+  LOG_DIR=$(CLUSTER_VIEW_WORK)/logs TOP_VIEW_DIR=$(CLUSTER_VIEW_WORK)
+
+.PHONY: top-views
+top-views: $(CLUSTER_ECO_RESULTS)/6_final.sdc
+	@test -f $(CLUSTER_ECO_RESULTS)/6_final.odb || { echo "no ECO layout in $(CLUSTER_ECO_RESULTS): make top-eco"; exit 1; }
+	@test -f $(TOP_LANE_VIEWS)/siso_lane_typical.lib || { echo "no typical lane view in $(TOP_LANE_VIEWS): make lane-views"; exit 1; }
+	rm -rf $(CLUSTER_VIEW_WORK)
+	mkdir -p $(CLUSTER_VIEW_WORK)
+	$(CLUSTER_VIEW_RUN) CORNER=WC TOP_VIEW_CORNER=slow    ADDITIONAL_LIBS=$(TOP_LANE_VIEWS)/siso_lane_slow.lib    RUN_LOG_NAME_STEM=slow    run
+	$(CLUSTER_VIEW_RUN) CORNER=TC TOP_VIEW_CORNER=typical ADDITIONAL_LIBS=$(TOP_LANE_VIEWS)/siso_lane_typical.lib RUN_LOG_NAME_STEM=typical run
+	$(CLUSTER_VIEW_RUN) CORNER=BC TOP_VIEW_CORNER=fast    ADDITIONAL_LIBS=$(TOP_LANE_VIEWS)/siso_lane_fast.lib    RUN_LOG_NAME_STEM=fast    run
+	cd $(CLUSTER_VIEW_WORK) && mv siso_cluster.lef siso_cluster_slow.lib siso_cluster_typical.lib siso_cluster_fast.lib ..
+
 .PHONY: top-check top-picture
 
 CLUSTER_CHECK_ODB ?= $(CLUSTER_RESULTS)/3_place.odb

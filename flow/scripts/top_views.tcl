@@ -1,0 +1,50 @@
+# ===========================================================================
+# top_views.tcl
+# Abstract and one-corner timing view of the cluster
+# ===========================================================================
+
+# Runs with one corner loaded, since a session with several gives every
+# view the slow corner's clock-to-output. The lanes' Liberty views of the
+# same corner come in through the flow's library list.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set design   $::env(DESIGN_NAME)
+set view_dir $::env(TOP_VIEW_DIR)
+set corner   $::env(TOP_VIEW_CORNER)
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# Driving cells are left out, since write_timing_model counts an input's
+# driving cell into every arc of the view.
+set sdc_file [open $::env(RESULTS_DIR)/6_final.sdc]
+set sdc_text [string map [list "\\\n" " "] [read $sdc_file]]
+close $sdc_file
+set kept [lsearch -all -inline -not -regexp [split $sdc_text "\n"] {^\s*set_driving_cell\M}]
+
+set view_sdc $view_dir/${design}_$corner.sdc
+set filtered [open $view_sdc w]
+puts $filtered [join $kept "\n"]
+close $filtered
+read_sdc $view_sdc
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
+utl::report "Cluster $corner view from the routed ECO layout"
