@@ -86,6 +86,7 @@ Other targets:
 | `make top-check` | top floorplan targets on the placed database |
 | `make checks` | scan flush, SLVT share, partition outlines and spine latency |
 | `make flat-timing` | flat timing across both levels at SS and FF |
+| `make top-views`, `make handoff` | the cluster's LEF and Liberty at each corner, and GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `signoff run signoff/siso_lane.toml`, then `signoff/siso_cluster.toml` | the sign-off of each level |
 
 Stages rerun only when the content of their inputs changes.
@@ -126,6 +127,12 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
   are to run through the lanes first and end in the spine.
 - 50 markers of DRC rule M4.W.3 at the SRAM pin edge of lane 5 at the
   top, not explained yet. The lane's own deck passes on every window.
+- The routed lane was built before the assertion-arming change, so the
+  lane's stage stamps no longer match its sources, and the next `make`
+  of a lane or top stage rebuilds the lane and then the top from the
+  committed files. The sign-off runs above read the current RTL, which
+  differs from the layout's only in assertion code that synthesis
+  removes.
 - The per-partition budgets were rebudgeted from flat timing at the
   maximum. The input minimum of -20 ps that flat timing asks for waits
   for the next implementation of the lane.
