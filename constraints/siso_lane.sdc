@@ -76,7 +76,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set lane_outside    [at_mean_arrival core_clk]
 set lane_budget     [expr {0.5 * $lane_period}]
-set lane_input_min  0
+set lane_input_min  -20
 set lane_output_min -20
 
 # Symbol inputs and reset

@@ -53,22 +53,27 @@ source /opt/signoff/sdc.tcl
 set lane_outside [at_mean_arrival core_clk]
 set lane_budget  [expr {0.6 * [get_property [get_clocks core_clk] period]}]
 
+# The minimums are 10 ps beyond the sign-off budgets (inputs -20 ps,
+# outputs -20 ps), so that hold repair leaves margin at both edges.
+set lane_min_in  -30
+set lane_min_out -30
+
 # Symbol inputs and reset
 set lane_symbol_inputs [get_ports {in_* rst_n}]
 set_input_delay {*}$lane_outside -max $lane_budget $lane_symbol_inputs
-set_input_delay {*}$lane_outside -min 0            $lane_symbol_inputs
+set_input_delay {*}$lane_outside -min $lane_min_in  $lane_symbol_inputs
 
 # LLR outputs
 set lane_llr_outputs [get_ports out_*]
 set_output_delay {*}$lane_outside -max $lane_budget $lane_llr_outputs
-set_output_delay {*}$lane_outside -min 0            $lane_llr_outputs
+set_output_delay {*}$lane_outside -min $lane_min_out $lane_llr_outputs
 
 # Test inputs
 set lane_test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$lane_outside -max $lane_budget $lane_test_inputs
-set_input_delay {*}$lane_outside -min 0            $lane_test_inputs
+set_input_delay {*}$lane_outside -min $lane_min_in  $lane_test_inputs
 
 # Scan outputs
 set lane_test_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$lane_outside -max $lane_budget $lane_test_outputs
-set_output_delay {*}$lane_outside -min 0            $lane_test_outputs
+set_output_delay {*}$lane_outside -min $lane_min_out $lane_test_outputs

@@ -41,3 +41,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_symbols_per_cycle"
 min = 1.0
+
+# Cluster outline fixed at RTL freeze: 177.984 x 400.68 um (four mirrored pairs, spine and south strip).
+[[goal]]
+figure = "die_area_um2"
+min = 71313.5
+max = 71315.5

@@ -25,3 +25,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Partition outline fixed at RTL freeze: 77.76 x 86.40 um, near square, 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 6717.5
+max = 6719.5

@@ -14,7 +14,7 @@ gds   = "build/siso_lane/results/asap7/siso_lane/base/6_final.gds"
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.500]
+input_ns  = [-0.020, 0.500]
 output_ns = [-0.020, 0.500]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
@@ -22,7 +22,7 @@ load_ff   = 10
 [[timing.port]]
 name       = "*"
 modes      = ["shift"]
-input_pct  = [0, 50]
+input_pct  = [-0.2, 50]
 output_pct = [-0.2, 50]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10
