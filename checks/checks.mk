@@ -21,6 +21,7 @@ checks_newest    = $(firstword $(if $(call checks_stage_dbs,$(1)),$(shell ls -t 
 CHECKS_LANE_ODB ?= $(call checks_newest,$(CHECKS_LANE_RESULTS))
 CHECKS_TOP_ODB  ?= $(call checks_newest,$(CHECKS_TOP_RESULTS))
 CHECKS_TOP_SYNTH ?= $(CHECKS_TOP_RESULTS)/1_2_yosys.v
+CHECKS_TOP_FINAL ?= $(CHECKS_ROOT)/build/siso_cluster/results/asap7/siso_cluster/eco/6_final.v
 
 CHECKS_ALL = scan-flush-lane scan-flush-top slvt-share partition-geometry spine-latency
 
@@ -56,7 +57,7 @@ partition-geometry:
 	$(CHECKS_OPENROAD) -python $(CHECKS_DIR)/partition_geometry.py $(CHECKS_TOP_ODB) $(CHECKS_LANE_ODB)
 
 spine-latency:
-	python3 $(CHECKS_DIR)/spine_latency.py $(CHECKS_TOP_SYNTH) --work $(CHECKS_BUILD)/spine_latency/base
+	python3 $(CHECKS_DIR)/spine_latency.py $(CHECKS_TOP_FINAL) --work $(CHECKS_BUILD)/spine_latency/final
 
 # ---------------------------------------------------------------------------
 # Bad inputs
@@ -102,6 +103,6 @@ partition-geometry-bad:
 # Inbound pair station of lane 5 bypassed
 spine-latency-bad:
 	mkdir -p $(CHECKS_BUILD)/spine_latency
-	@$(call checks_expect_fail,python3 $(CHECKS_DIR)/spine_latency.py $(CHECKS_TOP_SYNTH) \
-	  --bypass 'siso_station$$siso_cluster.g_lane[5].u_pair_in' --work $(CHECKS_BUILD)/spine_latency/bypass,\
+	@$(call checks_expect_fail,python3 $(CHECKS_DIR)/spine_latency.py $(CHECKS_TOP_FINAL) \
+	  --bypass 'g_lane[5].u_pair_in' --work $(CHECKS_BUILD)/spine_latency/bypass,\
 	  $(CHECKS_BUILD)/spine_latency/bypass.log,inbound bound)
