@@ -18,12 +18,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stacks on them from M6, so they run the full height. Their pitch is set
 # by the SRAMs, whose current reaches the straps along thin M4 rails: at
 # 4.32 um the symbol banks dropped 0.9% of the supply, against the
-# partition's share of 0.8%.
+# partition's share of 0.8%. At an offset of 1.08 um the VSS strap
+# overhung the east ends of the 64x28 macros' rails, and the vias there
+# left 0.218 x 0.096 um islands of M4 that break rule M4.W.3, since the
+# macros have no layout under them. At 0.936 um the strap ends inside.
 define_pdn_grid -name lane -voltage_domains CORE -pins M5
 
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.312 -spacing 0.288 -pitch 2.16 -offset 1.080
+add_pdn_stripe -grid lane -layer M5 -width 0.312 -spacing 0.288 -pitch 2.16 -offset 0.936
 
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
