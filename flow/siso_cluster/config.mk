@@ -92,7 +92,8 @@ export TOP_PIN_LIST           = $(TOP_ROOT)/constraints/siso_cluster_pins.tcl
 
 export PDN_TCL                = $(TOP_FLOW)/pdn.tcl
 export TOP_BUMP_PITCH         = 35.0
-export TOP_BUMP_FILE          = $(TOP_ROOT)/build/siso_cluster/power_sources.toml
+export TOP_BUMP_PAD           = 12.0
+export TOP_BUMP_FILE          = $(WORK_HOME)/power_sources.toml
 export POST_PDN_TCL           = $(TOP_FLOW)/bumps.tcl
 export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW)/layer_rc.tcl
 
@@ -134,10 +135,16 @@ export CAP_MARGIN             = 20
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# Leaves of 50 um along the spine gave clock-pin slews of 73 ps at TT,
-# over the 60 that sign-off allows.
-export CTS_CLUSTER_SIZE       = 20
-export CTS_CLUSTER_DIAMETER   = 25
+# The lanes hang on a balanced trunk of the project's own, and each pair
+# row's spine registers on a root behind that pair's leaf with two delay
+# buffers, which stand for the lanes' insertion delay (lane_clock.tcl).
+# The tree builder then builds only the south strip's tree on clk and one
+# tree under each station root. Leaves of 50 um along the spine gave
+# clock-pin slews of 73 ps at TT, over the 60 that sign-off allows.
+export TOP_STATION_CLOCK_DELAY = 2
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+                                -clk_nets {clk station_clock_pair_0 station_clock_pair_1 station_clock_pair_2 station_clock_pair_3}
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
