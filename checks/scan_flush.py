@@ -112,11 +112,11 @@ def trace_chain(level, chain, blocks_by_master):
 
     if blocks:
         numbers = [int(re.search(r"(\d+)", instance).group(1)) for instance, _ in lanes]
-        first   = next(position for position, stage in enumerate(stages) if stage[0] == "block")
-        spine   = all(stage[0] != "flop" for stage in stages[first:])
+        last    = max(position for position, stage in enumerate(stages) if stage[0] == "block")
+        spine   = all(stage[0] != "flop" for stage in stages[:last])
         ordered = numbers == list(range(len(numbers))) and all(index == chain for _, index in lanes)
         verdict.report(ordered and spine, f"{level.module} chain {chain} order",
-                       f"{len(flops)} own flops, then {', '.join(f'{name} chain {index}' for name, index in lanes)}")
+                       f"{', '.join(f'{name} chain {index}' for name, index in lanes)}, then {len(flops)} own flops")
 
     if level.order is not None:
         listed = [name for name in level.order.get(chain, []) if name not in {instance for instance, _ in lanes}]

@@ -82,9 +82,3 @@ set_input_delay  {*}$outside -min 0              $data_inputs
 set_output_delay {*}$outside -max $output_max_ps $data_outputs
 set_output_delay {*}$outside -min 0              $data_outputs
 
-# scan_out shows the last flop of each chain, in lane 7 at the far end of
-# the spine, and the tester reads it only in shift mode. Mission mode keeps
-# its hold check alone.
-if {$mode eq "func"} {
-  set_false_path -setup -to [get_ports {scan_out[*]}]
-}

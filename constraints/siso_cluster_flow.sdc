@@ -20,11 +20,6 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
 set_multicycle_path 9  -hold  -from [get_ports {scan_en test_mode}]
 
-# scan_out shows the last flop of each chain, in lane 7 at the far end of
-# the spine, and the tester reads it only while shifting. Paths to it get
-# the shift period as well.
-set_multicycle_path 10 -setup -to [get_ports {scan_out[*]}]
-set_multicycle_path 9  -hold  -to [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------------------
 # Derates

@@ -409,9 +409,11 @@ accepted before a reset appears after it.
 
 There is one clock, ``clk`` (SDC clock ``core_clk``), at 1.0 GHz in
 mode ``func`` and 100 MHz in mode ``shift``. Every register is a scan
-flop. Each partition has four chains, and each top chain k runs through
-the spine's own registers and then through chain k of lanes 0 to 7 in
-order. Clock gates are ASAP7 integrated clock gates behind the wrapper
+flop. Each partition has four chains, and each top chain k runs from
+``scan_in[k]`` through chain k of lanes 0 to 7 in order, then through a
+quarter of the spine's own registers from the top pair down the spine,
+and ends in the south strip beside ``scan_out[k]``. Clock gates are
+ASAP7 integrated clock gates behind the wrapper
 ``siso_clock_gate``, with the test enable driven by ``test_mode`` or
 ``scan_en``, so that shift mode clocks every register. The lane core
 and each of its register groups are clocked through such gates enabled
@@ -438,8 +440,8 @@ west edge, mirrored so that their pins face the logic, with the symbol
 banks at both ends and the metric banks in the middle. Every signal pin
 is on the east edge on M4, the clock in the middle, the inputs south of it
 and the outputs north of it. The partition uses M1 to M5 for signals, and
-its grid ends in M5 straps (0.312 um at a 4.32 um pitch) that serve as its
-supply pins.
+its grid ends in M5 straps (0.312 um wide, every 2.16 um on each rail)
+that serve as its supply pins.
 
 7.2 Cluster
 -----------

@@ -1,17 +1,17 @@
 # ===========================================================================
 # scan_stitch.tcl
-# Top scan chains through the spine and the lanes
+# Top scan chains through the lanes and the spine
 # ===========================================================================
 
-# Runs after global placement. Chain k starts at scan_in[k], runs through a
-# quarter of the spine flops and then through chain k of lanes 0 to 7 in
-# order, and ends on scan_out[k]. The RTL joins the lanes' chains already,
-# feeds lane 0 from scan_in and ties scan_out low; only the ends change here.
+# Runs after global placement. Chain k starts at scan_in[k], runs through
+# chain k of lanes 0 to 7 in order, as the RTL joins them, and then through
+# a quarter of the spine flops to scan_out[k]. The RTL ties scan_out low;
+# only the chain's end changes here.
 #
-# Each chain takes a quarter of the strip flops by x and walks it in 4 um
-# columns, then a quarter of the station flops by x, which it walks down
-# the spine from the top pair to pair 0, so that it ends beside lane 0.
-# SDFH has only QN, so every stage inverts.
+# From lane 7 each chain takes a quarter of the station flops by x and
+# walks them down the spine from the top pair to pair 0, then a quarter of
+# the strip flops by x in 4 um columns, so that it ends in the south strip
+# beside the scan_out pins. SDFH has only QN, so every stage inverts.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -79,29 +79,37 @@ set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < 4} {incr chain} {
   set order {}
 
-  # Strip quarter in serpentine columns
-  set keyed {}
-  foreach entry [quarter $strip $chain] {
-    lassign $entry x y inst
-    set slot [expr {$x / $column}]
-    lappend keyed [list $slot [expr {($slot % 2) ? -$y : $y}] $inst]
-  }
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $entry 2]
-  }
-
   # Station quarter down the spine
   foreach entry [lsort -integer -decreasing -index 1 [quarter $stations $chain]] {
     lappend order [lindex $entry 2]
   }
 
-  # Head: the buffered scan_in net leaves lane 0 for the first flop
-  set lane_in  [$first_lane findITerm "scan_in\[$chain\]"]
-  set previous [$lane_in getNet]
-  if {$previous eq "NULL" || [llength [$previous getBTerms]] + [llength [$previous getITerms]] < 2} {
-    utl::error FLW 932 "lane 0 scan_in\[$chain\] is not fed from scan_in\[$chain\]"
+  # Strip quarter in serpentine columns, walked towards the scan_out pin
+  # so that the chain ends on the flop nearest to it, low in the strip
+  set pin_x [[[$block findBTerm "scan_out\[$chain\]"] getBBox] xMin]
+  set slots [dict create]
+  foreach entry [quarter $strip $chain] {
+    lassign $entry x y inst
+    dict lappend slots [expr {$x / $column}] [list $y $inst]
   }
-  $lane_in disconnect
+  set walk [lsort -integer [dict keys $slots]]
+  if {abs([lindex $walk 0] * $column - $pin_x) < abs([lindex $walk end] * $column - $pin_x)} {
+    set walk [lreverse $walk]
+  }
+  set remaining [llength $walk]
+  foreach slot $walk {
+    incr remaining -1
+    set direction [expr {($remaining % 2) ? "-increasing" : "-decreasing"}]
+    foreach entry [lsort -integer $direction -index 0 [dict get $slots $slot]] {
+      lappend order [lindex $entry 1]
+    }
+  }
+
+  # Head: lane 7's scan_out feeds the first spine flop
+  set previous [net_of [$last_lane findITerm "scan_out\[$chain\]"] "lane_scan_out_$chain"]
+  if {[llength [$previous getITerms]] != 1 || [llength [$previous getBTerms]] != 0} {
+    utl::error FLW 932 "lane 7 scan_out\[$chain\] already drives a load"
+  }
   foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
@@ -109,10 +117,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
     set previous [net_of [$inst findITerm QN] "[$inst getName]_scan_qn"]
     puts $chain_file "$chain [$inst getName]"
   }
-  $lane_in connect $previous
 
-  # Tail: lane 7 takes over scan_out[k] from the tie cell of the RTL,
-  # reached through the port buffer
+  # Tail: the last strip flop takes over scan_out[k] from the tie cell of
+  # the RTL, reached through the port buffer
   set sink [$block findBTerm "scan_out\[$chain\]"]
   set net  [$sink getNet]
   set port $sink
@@ -141,10 +148,10 @@ for {set chain 0} {$chain < 4} {incr chain} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
-  set tail [net_of [$last_lane findITerm "scan_out\[$chain\]"] "lane_scan_out_$chain"]
+  set tail $previous
 
   # buffer_ports leaves a tied output alone, so the port gets its buffer
-  # here, at the pin, and no lane drives the port's load.
+  # here, at the pin.
   if {$sink eq $port} {
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
@@ -157,7 +164,6 @@ for {set chain 0} {$chain < 4} {incr chain} {
   }
   $sink connect $tail
 
-  puts $chain_file "$chain [$last_lane getName]"
-  utl::report "Scan chain $chain: [llength $order] spine flops, then lanes 0 to 7"
+  utl::report "Scan chain $chain: lanes 0 to 7, then [llength $order] spine flops"
 }
 close $chain_file
