@@ -4,7 +4,7 @@
 # ===========================================================================
 
 CLUSTER_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-CLUSTER_BUILD    := $(CLUSTER_ROOT)/build/siso_cluster
+CLUSTER_BUILD    ?= $(CLUSTER_ROOT)/build/siso_cluster
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 4
 
@@ -65,7 +65,7 @@ CLUSTER_SYNTH_INPUTS     = $(CLUSTER_RTL) $(CLUSTER_FLOW)/config.mk $(CLUSTER_RO
 CLUSTER_FLOORPLAN_INPUTS = $(addprefix $(CLUSTER_FLOW)/,place_lanes.tcl place_pins.tcl pdn.tcl bumps.tcl scan_swap.tcl) \
                            $(CLUSTER_ROOT)/constraints/siso_cluster_pins.tcl $(TOP_LANE_VIEWS)/siso_lane_fast.lib
 CLUSTER_PLACE_INPUTS     = $(addprefix $(CLUSTER_FLOW)/,fence_spine.tcl place_repair.tcl place_post.tcl unfence_spine.tcl scan_stitch.tcl)
-CLUSTER_CTS_INPUTS       = $(addprefix $(CLUSTER_FLOW)/,cts_pre.tcl cts_post.tcl)
+CLUSTER_CTS_INPUTS       = $(addprefix $(CLUSTER_FLOW)/,cts_pre.tcl lane_clock.tcl cts_post.tcl)
 CLUSTER_GRT_INPUTS       =
 CLUSTER_ROUTE_INPUTS     =
 CLUSTER_FINAL_INPUTS     = $(CLUSTER_FLOW)/layer_rc.tcl
@@ -154,6 +154,7 @@ top-eco:
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(CLUSTER_RESULTS) \
 	  RUN_SCRIPT=$(CLUSTER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-6_report
+	cp $(CLUSTER_RESULTS)/scan_chains.txt $(CLUSTER_ECO_RESULTS)/scan_chains.txt
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco $(CLUSTER_GDS_ARGS) do-gds
 
 # ---------------------------------------------------------------------------
