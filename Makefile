@@ -156,4 +156,5 @@ include tests/tests.mk
 include checks/checks.mk
 include checks/flat.mk
 include flow/handoff.mk
+include flow/signoff.mk
 include ci.mk
