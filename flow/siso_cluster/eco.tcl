@@ -36,13 +36,19 @@ set data_buffer      BUFx4_ASAP7_75t_R
 # Procedures
 # ---------------------------------------------------------------------------
 
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# extract_parasitics drops the router's patches from the wires in memory,
+# so it runs only once the routed database has been written.
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
-  }
+  read_parasitics $::env(OBJECTS_DIR)/$name.spef
 }
 
 proc cell_input_pins {} {
@@ -105,7 +111,7 @@ proc report_state {label} {
 # Misses on the routed database
 # ---------------------------------------------------------------------------
 
-extract 6_0_eco_before
+read_parasitics $source_dir/6_final.spef
 report_state before
 
 set slow_nets {}
@@ -187,26 +193,37 @@ foreach inst $held {
 }
 check_placement -verbose
 global_connect
-
 puts "ECO: [llength $added] buffers"
 
+# Only the nets that the buffers cut or created lose their wires and are
+# routed again. The first attempt extracted parasitics in this session
+# before routing. extract_parasitics takes every patch out of the wires in
+# memory (all 30,982 on the routed lane), so detailed routing then saw
+# 508,403 violations on nets it had not touched.
+set touched [dict create]
+foreach buffer $added {
+  foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
-# Over the old wires, detailed routing reported more than 500,000
-# violations in its first pass (4,756 in the flow's own run). It routes
-# every net again from the kept guides instead.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+if {[llength $added]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log -verbose 1
 }
-
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log -verbose 1
-
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
