@@ -419,6 +419,18 @@ ASAP7 integrated clock gates behind the wrapper
 and each of its register groups are clocked through such gates enabled
 by the step, and the gates are open while the core is in reset.
 
+The clock enters at the south edge. The lanes hang on a balanced trunk
+in the spine: a root at the middle of the four pair rows, one branch
+buffer a pair pitch below and above it, and a leaf buffer at each pair
+row that drives the clock pins of that pair's two lanes, so every lane's
+clock pin has the same path. Each pair row's spine registers hang on a
+root of their own behind that pair's leaf, after two delay buffers that
+stand for the lanes' insertion delay (112 to 156 ps at FF and 195 to
+263 ps at SS in the lane's timing views). The stations beside a partition
+are therefore clocked with its registers. The tree builder makes the
+south strip's tree on ``clk``, balanced against the trunk, and one tree
+under each station root.
+
 7. Floorplan
 ============
 
