@@ -1,0 +1,331 @@
+.. ===========================================================================
+.. integration.rst
+.. Placing the cluster on the chip
+.. ===========================================================================
+
+==================================
+Finke-SISO cluster integration
+==================================
+
+1. Design
+=========
+
+The cluster ``siso_cluster`` is a hard block of 177.984 x 400.68 um
+(the Finke-SISO demapper cluster specification, section 7.2) that
+decodes eight symbol streams at 1.0 GHz. The chip places sixteen of
+them. Every signal pin is on the south edge, and the east, west and north
+edges carry none. The abstract blocks every metal layer over the core,
+so no chip net can be routed over a cluster. No check has been run on
+two clusters placed edge to edge. The ports and their function are those
+of the Finke-SISO interface specification, section 1, and their timing
+budgets are those of the Finke-SISO timing budgets, section 1.
+
+The bus inputs and ``rst_n`` are registered in the south strip, and every
+output leaves a register there. The LLRs of the symbol that a lane
+received in symbol beat g leave on ``llr_data`` 11 cycles after the edge
+that samples symbol beat g + 266 (the interface specification,
+section 2).
+
+The constraints of the cluster drive every input with
+``BUFx4_ASAP7_75t_R`` and load every output with 10 fF. The chip must
+drive each input at least as strongly and load each output with at most
+10 fF, or time the ports again with its own drivers and loads.
+
+2. Pins
+=======
+
+2.1 Groups
+----------
+
+Every signal pin is an M5 shape 0.024 um wide and 0.192 um deep at the
+south edge, on a pitch of 0.48 um in the order of the pin lists from west
+to east. The control group lies under the spine, about the die's centre
+line at 88.992 um, with the input bus west of it and the output bus east
+of it.
+The table below gives the groups with the x of the first and last pin
+centre, from the trial top run. Run E with ECO has every signal pin at
+the same position, since the positions follow from the die width and the
+pin order.
+
+============  ===================================  ====  =================  =====================
+Group         Ports                                Pins  x span (um)        Neighbour
+============  ===================================  ====  =================  =====================
+Input bus     ``sym_valid``, ``sym_cfg``,          162   8.364 to 85.644    symbol source
+              ``sym_i[79:0]``, ``sym_q[79:0]``
+Control       ``rst_n``, ``scan_en``,              12    86.124 to 91.404   clock, reset and test
+              ``test_mode``, ``scan_in[3:0]``,
+              ``clk``, ``scan_out[3:0]``
+Output bus    ``llr_valid``, ``llr_data[143:0]``   145   91.884 to 161.004  LLR sink
+============  ===================================  ====  =================  =====================
+
+Both buses are lane-major. In the trial top run, the fields
+``sym_i[10k+9:10k]`` and ``sym_q[10k+9:10k]`` of lane k lie from
+9.324 + 9.6k to 18.444 + 9.6k um, its field ``llr_data[18k+17:18k]``
+from 92.364 + 8.64k to 100.524 + 8.64k um, and the clock pin is at
+88.524 um.
+
+2.2 Pin tables
+--------------
+
+The tables below are generated from the placed top database by
+``flow/scripts/pin_table.py`` and list each group in bit order. They come
+from the trial top run and are regenerated from the final top database
+with the command below.
+
+::
+
+    openroad -exit -no_init -no_splash -threads 1 -python flow/scripts/pin_table.py \
+        build/siso_cluster/results/asap7/siso_cluster/eco/6_final.odb doc/generated/pins.rst
+
+.. include:: generated/pins.rst
+
+3. Clock
+========
+
+The clock enters at ``clk`` (SDC clock ``core_clk``), at 1.0 GHz in mode
+``func`` and 100 MHz in mode ``shift``. Inside the cluster a balanced
+trunk up the spine feeds the eight lanes, the spine registers of each
+pair row hang behind that pair's leaf buffer, and the south strip has a
+tree of its own.
+
+The insertion delay is measured by the sign-off timer on the extracted
+layout with propagated clocks. It takes each register's clock latency
+from ``clk``, midway between its early and late arrival, and averages it
+over the spine's registers at each corner. Clock gates and the lanes,
+which are timed through their own views, are left out. The port budgets
+count from this mean arrival, because the constraints refer every input
+and output delay to the clock pin of the register nearest the mean. The
+registers at the ports must lie within 50 ps of the mean.
+
+The figures below come from the sign-off of run E with ECO, and the last
+two rows from its hand-off views. Times are in ps.
+
+=============================================  ===============  ===============  ===============
+Figure                                         SS               TT               FF
+=============================================  ===============  ===============  ===============
+Insertion delay, mean arrival at registers     509.6            386.4            315.6
+Latest port register, of ``llr_data[38]``      540.0            416.9            345.8
+Largest distance of a port register from mean  30.4             30.5             30.2
+Clock tree path of the Liberty view, rise      152.2 to 557.6   124.3 to 438.0   108.0 to 366.7
+``clk`` pin capacitance (fF)                   12.97            13.15            13.42
+=============================================  ===============  ===============  ===============
+
+The chip's tree must reach ``clk`` one insertion delay ahead of the chip
+registers that drive and take the cluster's ports, so that they are
+clocked together with the port registers, as the budgets assume. Tools
+that balance a block's clock pin read the clock tree path of the Liberty
+views, whose range spans all of the cluster's clock sinks and not only
+the registers at the ports.
+
+4. Reset
+========
+
+``rst_n`` is synchronous and active low. It is sampled at the rising
+edge of ``clk`` like the data and timed with the same input budget, and
+the cluster has no synchroniser of its own, so the chip must release it
+synchronously to ``clk``. A pulse of one cycle, one rising edge at which
+``rst_n`` is sampled low, is enough, and a longer pulse has the same
+outcome. The table below gives the outcome of a reset whose first low
+sample is at edge E and whose last is at edge R, after the interface
+specification, section 5, and the specification, section 5.7.
+
+=============================================  ================================================
+Event                                          Outcome
+=============================================  ================================================
+Beats sampled at E to R                        Dropped
+``llr_valid`` and ``llr_data``                 Zero from edge E + 1 until the first new slot
+Parser and per-lane registers                  Reset values at edge E + 1
+Lanes                                          Reset with the latency of their symbols
+Beat sampled at R + 1                          Accepted, as symbol beat 0 if it is one
+LLRs of symbols accepted before E              Never leave after edge E + 1
+=============================================  ================================================
+
+The first valid LLRs after a reset leave once 266 symbol beats have been
+accepted, as in section 1.
+
+5. Power
+========
+
+5.1 Supply pins
+---------------
+
+The supply pins are ``VDD`` and ``VSS``. In the trial top run they are
+straps on M9 1.6 um wide that run over the whole height of the die, from
+y = 1.071 to 399.609 um. Each net has a strap every 5.4 um, each ``VDD``
+strap lies 2.7 um east of a ``VSS`` strap, and there are 32 ``VDD`` and
+33 ``VSS`` straps. Run E with ECO has the earlier grid, with a strap of
+each net every 10.8 um. The supply is 0.70 V at TT, 0.63 V at SS and
+0.77 V at FF.
+
+5.2 Bumps
+---------
+
+The grid of the cluster was analysed with ideal supplies at bumps of the
+pattern below, which the chip's own bumps must match for the drop of
+section 5.4 to hold. Each bump is a 12 um pad on M9 that lands on every
+strap of its net that it covers.
+
+=================  ==============================================================
+Item               Value
+=================  ==============================================================
+Columns, x (um)    8.000, 44.496, 88.992, 133.488, 169.984
+``VDD`` rows, y    8.75 + 35n um, n = 0 to 11
+``VSS`` rows, y    26.25 + 35n um, n = 0 to 10, half a pitch above the ``VDD`` rows
+Pads               60 ``VDD`` and 55 ``VSS``
+=================  ==============================================================
+
+The columns stand at 8 um from the west and east edges and at a quarter,
+half and three quarters of the die width, over the SRAM columns, the lane
+logic and the spine.
+
+5.3 Current and power
+---------------------
+
+The table below gives the power of the workload test at 1.0 GHz at TT,
+averaged over its 2,416 ns. The currents are the power at 0.70 V. The
+sign-off of run E with ECO counts each lane with the 50.09 mW of the lane
+r9 sign-off. The activity comes from a run without cell delays, so glitch
+power is left out, and the SRAM power is only what their typical views
+state. Every figure is therefore an estimate.
+
+=====================================  ==========  ============  ============================
+Item                                   Power (mW)  Current (mA)  Run
+=====================================  ==========  ============  ============================
+Cluster                                412.1       589           run E with ECO, sign-off
+Eight lanes, 50.09 mW each             400.7       572           run E with ECO, sign-off
+Spine and south strip                  11.4        16            run E with ECO, sign-off
+One lane, newest layout                49.85       71.2          lane r10, sign-off
+=====================================  ==========  ============  ============================
+
+These are averages. No peak or dynamic current was analysed.
+
+5.4 Static drop
+---------------
+
+The statement of work allows a static drop of 3% per rail, shared 0.8%
+inside the partition and 2.2% in the top grid, both measured from ideal
+supplies at the bumps. The two shares take the whole 3%, and none of it
+is left for the chip above the bumps. The drop in the chip's
+package, bumps and grid above them adds to the cluster's, and its limit
+is whatever the chip's own plan gives.
+
+The table below gives the drop measured so far against each share.
+
+==================  =========  ===============  ===============  ========================
+Level               Share      ``VDD``          ``VSS``          Run
+==================  =========  ===============  ===============  ========================
+Lane partition      0.8%       0.64% (4.45 mV)  0.57% (3.99 mV)  lane r10, sign-off
+Top grid            2.2%       4.58% (32 mV)    4.57% (32 mV)    run E with ECO, sign-off
+==================  =========  ===============  ===============  ========================
+
+The top grid of run E with ECO does not meet its share.
+
+6. Hand-off views
+=================
+
+``make handoff`` writes the views of both levels into
+``build/handoff/siso_cluster/`` and ``build/handoff/siso_lane/``. The
+table below lists those of the cluster. The lane's are named the same
+way.
+
+=========  ================================  =======================================================
+View       File                              Content
+=========  ================================  =======================================================
+GDS        ``siso_cluster.gds``              layout with the lanes
+LEF        ``siso_cluster.lef``              abstract, pins and obstructions
+Liberty    ``siso_cluster_slow.lib``         SS, 0.63 V, 100 C
+Liberty    ``siso_cluster_typical.lib``      TT, 0.70 V, 25 C
+Liberty    ``siso_cluster_fast.lib``         FF, 0.77 V, 0 C
+Netlist    ``siso_cluster.v``                routed netlist, lanes as instances of ``siso_lane``
+SPEF       ``siso_cluster.spef``             the flow's extraction, one file for every corner
+SDC        ``siso_cluster.sdc``              the flow's final constraints, mode ``func``
+=========  ================================  =======================================================
+
+The hand-off holds one SDC a level. It times mode ``func`` with the
+multicycle paths from ``scan_en`` and ``test_mode`` of section 7 and no
+case analysis, and it refers the port delays to the clock pin of an
+internal register, so it reads only with the netlist. The constraints of
+both modes are those of the sign-off, ``constraints/siso_cluster.sdc``,
+read with ``SIGNOFF_MODE`` set to ``func`` or ``shift``. They source the
+clock-arrival procedures of the ``signoff`` command and read only where
+it is installed.
+
+The views leave out the items below.
+
+- The LEF has pins and an obstruction over the whole core on M1 to M9,
+  and no antenna data, since the kit has no antenna rules.
+- The Liberty views have timing at the ports and the clock tree path of
+  ``clk`` only. They hold no power or leakage data and no internal path,
+  so the power of section 5.3 must be taken from this document.
+- The SRAM macros ``fakeram7_64x28`` and ``fakeregfile_64x64`` have no
+  layout in the kit, so the GDS holds them as empty cells. The sign-off
+  DRC and LVS took them as their LEF pins, and a chip-level DRC or LVS
+  must do the same.
+
+The SRAM macros have only typical Liberty views. The flow and the
+sign-off time them at every corner with a derate of 0.90 early and 1.10
+late, twice that of the cells. The figures below rest on these views and
+are estimates:
+
+- the lane's setup and hold slack at SS and FF on every path into or out
+  of an SRAM,
+- the power of the lanes and of the cluster in section 5.3,
+- the static drop of both levels in section 5.4.
+
+The Liberty views of the lane and of the cluster are not affected, since
+every lane port is registered and no port path reaches an SRAM.
+
+7. Scan
+=======
+
+The cluster has four scan chains. Chain k starts at ``scan_in[k]``,
+runs through chain k of lanes 0 to 7 in order and then through a quarter
+of the spine's flops, from the top pair down the spine, and ends in the
+south strip at the flop nearest ``scan_out[k]``. Every flop of both
+levels is on a chain.
+
+The chains shift at 100 MHz in mode ``shift``, with ``scan_en`` and
+``test_mode`` high. ``test_mode`` and ``scan_en`` each open every clock
+gate, so that shift clocks every flop. In mission mode both are held
+low, and the sign-off fixes them by case analysis, low in ``func`` and
+high in ``shift``. The flow gives paths from them ten cycles of the
+1 GHz clock, so they must not switch during mission operation. A capture
+cycle, with ``test_mode`` high and ``scan_en`` low, is not a mode of the
+sign-off and is not timed as such.
+
+The chain lengths below come from the lane's stitch record
+``build/siso_lane/results/asap7/siso_lane/base/scan_chains.txt``, of the
+layout of lane r10, and from the spine's ``scan_chains.txt`` of the trial
+top run.
+
+=====  ================  =================  ===========  ===========  ========
+Chain  Input             Output             Lane flops   Spine flops  Total
+=====  ================  =================  ===========  ===========  ========
+0      ``scan_in[0]``    ``scan_out[0]``    8 x 408      519          3,783
+1      ``scan_in[1]``    ``scan_out[1]``    8 x 408      519          3,783
+2      ``scan_in[2]``    ``scan_out[2]``    8 x 408      519          3,783
+3      ``scan_in[3]``    ``scan_out[3]``    8 x 405      515          3,755
+=====  ================  =================  ===========  ===========  ========
+
+The longest chain needs 3,783 shift cycles, 37.83 us at 100 MHz.
+
+8. Open items
+=============
+
+The figures of run E with ECO and of the trial top run in this document
+are replaced by those of the final top run and its sign-off. The rows
+below of the table of targets and results in the README must name that
+run, and their figures go into the sections given:
+
+- top setup at SS and hold at FF, extracted, together with the clock
+  figures of section 3,
+- top static IR drop, section 5.4, where the 2.2% share is not met in
+  run E with ECO,
+- top sign-off verdict, with the equivalence of lane 0's scan inputs and
+  the M4.W.3 markers that are open in run E with ECO,
+- power at 1.0 GHz on the workload, section 5.3,
+- scan chain lengths, section 7.
+
+The pin tables of section 2.2 are regenerated from the final database
+with the command given there, and the spans of section 2.1 are compared
+with them.
