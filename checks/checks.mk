@@ -76,7 +76,7 @@ else \
 fi
 endef
 
-checks-bad: scan-flush-bad slvt-share-bad partition-geometry-bad spine-latency-bad
+checks-bad: scan-flush-bad slvt-share-bad partition-geometry-bad spine-latency-bad scan-enable-bad
 
 # Flop 200 of chain 1 takes a low scan input
 scan-flush-bad:
@@ -106,3 +106,10 @@ spine-latency-bad:
 	@$(call checks_expect_fail,python3 $(CHECKS_DIR)/spine_latency.py $(CHECKS_TOP_FINAL) \
 	  --bypass 'g_lane[5].u_pair_in' --work $(CHECKS_BUILD)/spine_latency/bypass,\
 	  $(CHECKS_BUILD)/spine_latency/bypass.log,inbound bound)
+
+# scan_en falls after the flush while the clock runs at a 2 ns period
+.PHONY: scan-enable-bad
+scan-enable-bad:
+	mkdir -p $(CHECKS_BUILD)/scan_flush
+	@$(call checks_expect_fail,python3 $(CHECKS_DIR)/scan_flush.py $(CHECKS_LANE_ODB) --early-enable 2 \
+	  --work $(CHECKS_BUILD)/scan_flush/lane_enable,$(CHECKS_BUILD)/scan_flush/lane_enable.log,scan enable timing)

@@ -17,6 +17,7 @@ ROOT       = os.path.dirname(CHECKS_DIR)
 NAME       = "scan-flush"
 INVERTING  = {"flop", "inverter"}
 THREADS    = 4
+SHIFT_NS   = 10.0
 
 verdict = Verdict(NAME)
 
@@ -166,6 +167,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for netlists, models and logs")
     parser.add_argument("--cut", metavar="CHAIN:POSITION",
                         help="simulate a copy in which that flop of the chain takes a low scan input")
+    parser.add_argument("--early-enable", type=float, metavar="NS",
+                        help="after the flush, drop scan_en and run the clock at a period of NS ns around it")
     arguments = parser.parse_args()
 
     for tool in ("openroad", "verilator"):
@@ -174,6 +177,8 @@ def main():
     for database in [arguments.database] + arguments.block:
         if not os.path.isfile(database):
             verdict.cannot_run(f"no database {database}")
+    if arguments.early_enable is not None and not 0 < arguments.early_enable < SHIFT_NS:
+        verdict.cannot_run(f"--early-enable {arguments.early_enable} is not between 0 and {SHIFT_NS:g} ns")
 
     work   = os.path.abspath(arguments.work)
     level  = Level(arguments.database, os.path.join(work, "level"))
@@ -212,15 +217,25 @@ def main():
     plusargs = []
     for chain, (length, invert) in expected.items():
         plusargs += [f"+length{chain}={length}", f"+invert{chain}={invert}"]
+    if arguments.early_enable is not None:
+        plusargs.append(f"+early_enable={arguments.early_enable}")
+        print(f"early enable: scan_en falls after the flush, with the clock at a period of {arguments.early_enable:g} ns")
     log = os.path.join(work, "simulation.log")
     verdict.run([os.path.join(objects, "scan_flush")] + plusargs, log, 600)
 
-    seen = {}
+    seen       = {}
+    enable     = None
+    violations = []
     with open(log) as handle:
         for line in handle:
             match = re.match(r"CHAIN (\d+) length (\d+) invert (\d+) mismatches (\d+) first (-?\d+) pulse_delay (-?\d+)", line)
             if match:
                 seen[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+            match = re.match(r"SCAN_ENABLE changes (\d+) violations (\d+)", line)
+            if match:
+                enable = [int(value) for value in match.groups()]
+            if line.startswith("SCAN_ENABLE violation: "):
+                violations.append(line.split(": ", 1)[1].strip())
 
     for chain, (length, invert) in expected.items():
         if chain not in seen:
@@ -232,6 +247,15 @@ def main():
         verdict.report(mismatches == 0 and delay == length, f"chain {chain} flush",
                        f"{length} flops, {polarity} at scan_out, {pulse}, {mismatches} wrong bits"
                        + (f" from cycle {first}" if mismatches else ""))
+
+    if enable is None:
+        verdict.report(False, "scan enable timing", f"no result line in {log}")
+    else:
+        changes, count = enable
+        verdict.report(count == 0 and not violations, "scan enable timing",
+                       f"scan_en or test_mode changes after the first edge {changes}, "
+                       f"changes with clock edges under {SHIFT_NS:g} ns apart {count}"
+                       + "".join(f"; {violation}" for violation in violations))
     verdict.finish()
 
 

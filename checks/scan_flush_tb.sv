@@ -22,6 +22,7 @@ module scan_flush_tb;
   int first_bad  [CHAINS];
   int pulse_seen [CHAINS];
   int cycles;
+  real early_enable;
 
   // Functional inputs float: in shift every flop takes SI, whatever D holds.
   `SCAN_DUT dut (
@@ -57,9 +58,11 @@ module scan_flush_tb;
   // Shift and compare
   // ---------------------------------------------------------------------------
 
+  realtime half_period = PERIOD / 2.0;
+
   initial begin
     clk = 1'b0;
-    forever #(PERIOD / 2) clk = ~clk;
+    forever #(half_period) clk = ~clk;
   end
 
   initial begin
@@ -111,10 +114,76 @@ module scan_flush_tb;
       end
     end
 
+    // Bad input for the enable check: scan_en falls just after an edge,
+    // and the clock then runs at a period of early_enable ns
+    if ($value$plusargs("early_enable=%f", early_enable)) begin
+      @(posedge clk);
+      #1 scan_en = 1'b0;
+      half_period = early_enable / 2.0;
+      @(posedge clk);
+      @(posedge clk);
+      half_period = PERIOD / 2.0;
+      @(posedge clk);
+    end
+
     for (int chain = 0; chain < CHAINS; chain++)
       $display("CHAIN %0d length %0d invert %0d mismatches %0d first %0d pulse_delay %0d",
                chain, length[chain], invert[chain], mismatches[chain], first_bad[chain], pulse_seen[chain]);
     $finish;
   end
+
+  // ---------------------------------------------------------------------------
+  // Scan enable timing
+  // ---------------------------------------------------------------------------
+
+  // The flow constraints give paths from scan_en and test_mode ten
+  // functional cycles (10 ns), so the rising edges on both sides of each
+  // change must be 10 ns or more apart, that is the clock runs at the
+  // shift period or slower, or is stopped, while they change. The values
+  // set before the first edge are the power-up state and are not judged.
+  localparam realtime ENABLE_PERIOD = 10.0;
+
+  int      rising_edges       = 0;
+  int      control_changes    = 0;
+  int      control_violations = 0;
+  bit      change_pending     = 1'b0;
+  realtime last_rise;
+  realtime rise_before_change;
+  realtime last_change;
+  string   change_name;
+  logic    scan_en_before;
+  logic    test_mode_before;
+
+  always @(posedge clk) begin
+    if (change_pending && $realtime - rise_before_change < ENABLE_PERIOD) begin
+      control_violations++;
+      $display("SCAN_ENABLE violation: %s at %0.3f ns, between rising edges at %0.3f and %0.3f ns, %0.3f ns apart",
+               change_name, last_change, rise_before_change, $realtime, $realtime - rise_before_change);
+    end
+    change_pending = 1'b0;
+    rising_edges++;
+    last_rise = $realtime;
+  end
+
+  always @(scan_en or test_mode) begin
+    if (rising_edges > 0) begin
+      change_name = "";
+      if (scan_en !== scan_en_before)
+        change_name = $sformatf("scan_en %b to %b", scan_en_before, scan_en);
+      if (scan_en !== scan_en_before && test_mode !== test_mode_before)
+        change_name = {change_name, " and "};
+      if (test_mode !== test_mode_before)
+        change_name = {change_name, $sformatf("test_mode %b to %b", test_mode_before, test_mode)};
+      control_changes++;
+      change_pending     = 1'b1;
+      rise_before_change = last_rise;
+      last_change        = $realtime;
+    end
+    scan_en_before   = scan_en;
+    test_mode_before = test_mode;
+  end
+
+  final
+    $display("SCAN_ENABLE changes %0d violations %0d", control_changes, control_violations);
 
 endmodule

@@ -191,6 +191,58 @@ At the lane level the mutants are drawn over the lane's modules alone.
 The default draw catches 28 of 30 and 20 of 20 in control logic, and
 its two survivors are answered in sections 6.6 and 6.7.
 
+5.1 Scan enable and test mode
+-----------------------------
+
+The flow constraints of both levels give the paths from ``scan_en`` and
+``test_mode`` a multicycle setup of 10 and a multicycle hold of 9 in
+``core_clk``. Setup is then checked ten functional periods after launch,
+and hold stays on the launching edge. The exception holds because both
+inputs are static in mission mode and change only around scan shift,
+whose clock of 100 MHz spans ten functional periods. The sign-off
+constraints set both inputs by case analysis instead, so the exception
+applies to synthesis, placement and repair alone.
+
+The two testbench assertions below guard the exception.
+
+==============  ======================================================  ==========================
+Bench           Assertion                                               On a violation
+==============  ======================================================  ==========================
+cluster bench   From the first rising edge that samples ``rst_n`` high  a mismatch, and the run
+                to the end of the run, ``scan_en`` and ``test_mode``    fails
+                hold at every rising edge the values of the edge
+                before
+scan flush      The rising edges on both sides of every change of       the item
+                ``scan_en`` or ``test_mode`` after the first edge are   ``scan enable timing``
+                at least 10 ns apart, so the clock runs at the shift    fails
+                period or slower, or is stopped, while they change
+==============  ======================================================  ==========================
+
+Neither bench changes the two inputs after its first edge, and both
+assertions pass with no change to judge. They guard later stimulus. The
+scan-flush bench sets both inputs high before its first edge, which is
+taken as the power-up state.
+
+The runs below were made with the lane's final database and the
+cluster RTL. ``scan-enable-bad`` drops ``scan_en`` after the flush while
+the clock runs at a period of 2 ns, and must fail on ``scan enable
+timing``. The
+cluster bench was also built as a copy outside the source tree that
+raises ``scan_en`` for one cycle after reset.
+
+=========================================  ===========================================================  ========
+Run                                        Result                                                       Time
+=========================================  ===========================================================  ========
+``scan-flush-lane``                        pass, 9 of 9 items, no change after the first edge           143 s
+``scan-enable-bad``                        fails on ``scan enable timing`` alone, one change between    125 s
+                                           rising edges 6 ns apart
+sign-off ``lock``, ``design``, ``bench``   pass, 11 of 11 runs with no mismatch                         33 s
+cluster bench copy, run ``corner``         fails with 2 mismatches, ``scan_en`` at cycles 401 and 402    under 1 s
+=========================================  ===========================================================  ========
+
+Most of each scan-flush time is the Verilator build of the lane netlist.
+The top-level scan flush runs the same assertion but was not run here.
+
 6. Mutant survivors
 ===================
 

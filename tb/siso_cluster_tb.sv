@@ -223,4 +223,31 @@ module siso_cluster_tb;
     $finish;
   end
 
+  // -------------------------------------------------------------------------
+  // Test controls
+  // -------------------------------------------------------------------------
+
+  // The flow constraints time paths from scan_en and test_mode as
+  // multicycle paths, which holds only while both stay static in mission
+  // mode. From the first edge that samples rst_n high on, any change
+  // counts as a mismatch.
+  bit   mission_mode = 1'b0;
+  int   rising_edges = 0;
+  logic scan_en_before;
+  logic test_mode_before;
+
+  always @(posedge clk) begin
+    if (mission_mode) begin
+      if (scan_en !== scan_en_before)
+        mismatch(rising_edges, "-", "scan_en", 32'(scan_en_before), 32'(scan_en));
+      if (test_mode !== test_mode_before)
+        mismatch(rising_edges, "-", "test_mode", 32'(test_mode_before), 32'(test_mode));
+    end
+    if (rst_n === 1'b1)
+      mission_mode = 1'b1;
+    scan_en_before   = scan_en;
+    test_mode_before = test_mode;
+    rising_edges++;
+  end
+
 endmodule
