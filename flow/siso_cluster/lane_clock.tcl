@@ -44,6 +44,8 @@ proc trunk_buffer {name x y} {
   return $inst
 }
 
+# A net never takes the name of a buffer, since both share one name space
+# in the written netlist.
 proc drive {inst net_name loads} {
   set net [odb::dbNet_create [ord::get_db_block] $net_name]
   $net setSigType CLOCK
@@ -75,13 +77,13 @@ set branches {}
 foreach side {0 1} {
   set y      [expr {([lindex $rows [expr {2 * $side}]] + [lindex $rows [expr {2 * $side + 1}]]) / 2}]
   set branch [trunk_buffer lane_clock_branch_$side $spine_x $y]
-  drive $branch lane_clock_branch_$side [list [[lindex $leaves [expr {2 * $side}]] findITerm A] \
+  drive $branch lane_clock_trunk_$side [list [[lindex $leaves [expr {2 * $side}]] findITerm A] \
                                               [[lindex $leaves [expr {2 * $side + 1}]] findITerm A]]
   lappend branches $branch
 }
 
 set root [trunk_buffer lane_clock_root $spine_x $root_y]
-drive $root lane_clock_root [list [[lindex $branches 0] findITerm A] [[lindex $branches 1] findITerm A]]
+drive $root lane_clock_trunk_root [list [[lindex $branches 0] findITerm A] [[lindex $branches 1] findITerm A]]
 [$root findITerm A] connect $root_net
 
 # ---------------------------------------------------------------------------
