@@ -1,17 +1,17 @@
 name,figure,value
 siso_cluster,bench_lane_symbols_per_cycle,1
-siso_cluster,cell_area_um2,2813.2
+siso_cluster,cell_area_um2,2702.13
 siso_cluster,core_area_um2,70069.4
 siso_cluster,die_area_um2,71314.6
-siso_cluster,excepted_endpoints,4
-siso_cluster,exceptions,3
-siso_cluster,hold_slack_ns,0.014606
+siso_cluster,excepted_endpoints,0
+siso_cluster,exceptions,2
+siso_cluster,hold_slack_ns,0.015231
 siso_cluster,period_ns,1
-siso_cluster,power_mw,412.108
-siso_cluster,setup_slack_ns,0.028612
+siso_cluster,power_mw,410.329
+siso_cluster,setup_slack_ns,0.02491
 siso_cluster,synth_cells,17935
-siso_cluster,timed_endpoints,9126
-siso_cluster,wire_length_um,158481
+siso_cluster,timed_endpoints,9130
+siso_cluster,wire_length_um,155045
 siso_lane,bench_lane_symbols_per_cycle,1
 siso_lane,cell_area_um2,2591.97
 siso_lane,core_area_um2,6560.77
