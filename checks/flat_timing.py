@@ -18,7 +18,7 @@ PLATFORM   = os.path.join(FLOW_HOME, "platforms", "asap7")
 LIB_DIR    = os.path.join(PLATFORM, "lib", "NLDM")
 VT_TAGS    = ["R", "L", "SL"]
 CORNERS    = {"SS": ("WC", "max", "setup"), "FF": ("BC", "min", "hold")}
-GROUPS     = ["all", "into_lanes", "out_of_lanes", "inside_lanes"]
+GROUPS     = ["all", "into_lanes", "out_of_lanes", "inside_lanes", "inside_spine", "from_ports", "to_ports"]
 
 verdict = Verdict("flat-timing")
 

@@ -196,6 +196,16 @@ report_group into_lanes  -through $block_inputs
 report_group out_of_lanes -through $block_outputs
 report_group inside_lanes -from $block_cells -to $block_cells
 
+set spine_cells {}
+foreach cell [all_registers -cells] {
+  if {[block_of $cell] eq ""} {
+    lappend spine_cells $cell
+  }
+}
+report_group inside_spine -from $spine_cells -to $spine_cells
+report_group from_ports   -from [all_inputs -no_clocks]
+report_group to_ports     -to [all_outputs]
+
 set reference [lindex [array names ::clock_arrival::chosen] 0]
 result reference [format %.1f [mean_clock_arrival [lindex [split $reference ,] 0]]] [lindex [split $reference ,] 1]
 
@@ -215,12 +225,22 @@ result failing_endpoints [llength $failing]
 # Times are counted from the mean clock arrival at each lane's registers,
 # midway between early and late, as the partition's own budgets are.
 # Macros are no sinks of the tree and are left out of the mean.
+# Clock pins that the mode leaves without an arrival are not counted.
 proc mean_arrival {pins} {
-  set sum 0.0
+  set sum   0.0
+  set count 0
   foreach pin $pins {
-    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} continue
+    if {abs($late) > 1e20 || abs($early) > 1e20} continue
+    set sum [expr {$sum + ($late + $early) / 2.0}]
+    incr count
   }
-  return [expr {$sum / [llength $pins]}]
+  if {$count == 0} {
+    error "no clock pin with an arrival among [llength $pins]"
+  }
+  return [expr {$sum / $count}]
 }
 
 set clock_pins {}
@@ -241,7 +261,8 @@ proc pin_times {pins} {
     foreach edge {rise fall} {
       set time  [get_property $pin arrival_${side}_$edge]
       set slack [get_property $pin slack_${side}_$edge]
-      if {![string is double -strict $time] || ![string is double -strict $slack] || abs($slack) > 1e20} continue
+      if {![string is double -strict $time] || ![string is double -strict $slack]} continue
+      if {abs($time) > 1e20 || abs($slack) > 1e20} continue
       lappend arrival $time
       lappend required [expr {$side eq "max" ? $time + $slack : $time - $slack}]
     }
