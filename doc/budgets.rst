@@ -52,21 +52,35 @@ Earliest input arrival at FF          -13         ``in_valid``, spine side
 Latest output hold the top needs, FF  16          clip stations, spine side
 ====================================  ==========  ====================================
 
-The budgets were therefore set once more, as listed below. Each side
-keeps at least 94 ps of margin at the maximum. The input minimum stays 0,
-although ``in_valid`` arrives 13 ps early at FF. The lane's own hold
-margin covers it (the flat check shows +46 ps into the lanes), but a
-budget of -30 ps failed the lane's sign-off hold by 18 ps on
-``scan_in``, so the minimum of -20 ps waits for the next implementation
-of the lane.
+The budgets were therefore set once more, as listed below, and lane run
+r10 is built and signed off against them. Each side keeps at least 94 ps
+of margin at the maximum. The input minimum of -20 ps covers
+``in_valid``, which arrived 13 ps early at FF. A budget of -30 ps had
+failed the lane's sign-off hold by 18 ps on ``scan_in`` on a lane built
+for 0 ps, so the lane's flow now repairs hold to -30 ps at both edges,
+10 ps beyond the budgets.
 
 =================================  ==================  ==================
 Partition ports                    Input delay (ps)    Output delay (ps)
 =================================  ==================  ==================
-``in_*``, ``rst_n``, test inputs   0 to 500            n/a
+``in_*``, ``rst_n``, test inputs   -20 to 500          n/a
 ``out_*``, ``scan_out``            n/a                 -20 to 500
 =================================  ==================  ==================
 
 Mode ``shift`` keeps the same fractions of its 10 ns period. The flow
-still builds the lane against the first budgets, which are tighter at
-the maximum.
+builds the lane against tighter maximums (600 ps for the spine), as in
+section 2.
+
+4. Margins by instance
+======================
+
+The flat timing check of run F with lane r10 (runs, flat timing of run F)
+gives the worst slack at the partition pins of each instance, on the
+lane's side of each boundary net, in ps. The first table is mode func
+and the second mode shift, setup at SS and hold at FF. Every figure is
+positive, and the smallest margins are the test inputs of lane 0 at SS
+(``scan_in`` from the port) and the symbol inputs at FF.
+
+.. include:: generated/boundary_func.rst
+
+.. include:: generated/boundary_shift.rst

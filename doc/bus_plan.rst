@@ -11,24 +11,23 @@ Finke-SISO bus plan
 ========
 
 Both cluster buses enter and leave at the south edge, on M5, in the
-order of the pin lists in ``constraints/siso_cluster_pins.tcl``. From the
-south strip every lane's buses run vertically in the spine to the lane's
-pair row and then across the spine's edge into the partition pins on M4.
-No bus runs over a partition, and the partition master has no
-feedthrough.
+order of the pin lists (integration notes, section 2). From the south
+strip every lane's buses run vertically in the spine to the lane's pair
+row and then across the spine's edge into the partition pins on M4. No
+bus runs over a partition, and the partition master has no feedthrough.
 
 The table below lists the buses of one lane, with their stations. Every
 lane has the same stations.
 
-============  =====  ==========  =========================================  =========
-Bus           Bits   Layers      Stations after the south register          Latency
-============  =====  ==========  =========================================  =========
-inbound       30     M5, M7, M4  S1, S2 (south strip), S3 (pair row),        4 cycles
-                                 S4 (beside the partition)
-outbound      19     M4, M5, M7  O1 (beside the partition), O2 (pair row),   4 cycles
-                                 O3 (south strip), O4 (south register)
-lane reset    1      M5, M7, M4  with the inbound bus                        4 cycles
-============  =====  ==========  =========================================  =========
+============  =====  ==============  =========================================  =========
+Bus           Bits   Routed on       Stations after the south register          Latency
+============  =====  ==============  =========================================  =========
+inbound       30     M3, M5, M7, M2  S1, S2 (south strip), S3 (pair station),    4 cycles
+                                     S4 (lane station)
+outbound      19     M3, M5, M2, M7  O1 (clip station), O2 (pair station),       4 cycles
+                                     O3 (south strip), O4 (south register)
+lane reset    1      M3, M5          with the inbound bus                        4 cycles
+============  =====  ==============  =========================================  =========
 
 The inbound bus carries the step, the erase flag, the scaled I and Q, the
 level and the reset. The outbound bus carries the valid flag and three
@@ -45,13 +44,35 @@ clocks, the S2 to S3 paths arrived in 151 to 300 ps with at least 640 ps
 of slack, and the O2 to O3 paths, which include the clip logic, in 408 to
 745 ps with at least 185 ps of slack.
 
-3. Confirmation
+3. Routed layers and stations
+=============================
+
+The tables below come from the routed top of run F (``flow/scripts/bus_report.py``
+on the ECO database, which ``make signoff`` lays out). Most of each bus
+runs on M3 in the spine, with M5 and M7 for the longer hops; M4 carries
+the last step into the partition pins. The placer spreads the stations
+along the spine between the south strip and the lane's pair row, so a
+lane's pair and lane stations split its hop in two, and the far lanes
+have the longest wires (lane 7's symbols about 7.4 mm in all).
+
+.. include:: generated/bus_layers.rst
+
+4. Confirmation
 ===============
 
 Every bench run checks the 11-cycle latency from the symbol port to the
 LLR port on every lane on RTL. The spine-latency simulation
-(``make spine-latency``) runs the top's synthesized netlist with a probe
-in place of each lane and measures each direction on every lane. On the
-netlist of the first top placement it gave 4 cycles inbound and 4
-outbound on all eight lanes, with the lane reset arriving with the
-latency of the symbols. It fails when one pair station is bypassed.
+(``make spine-latency``) runs the routed netlist of the top with a probe
+in place of each lane and measures each direction on every lane. On run
+F's routed netlist it gave the lines below, and it fails when one pair
+station is bypassed.
+
+.. code-block:: text
+
+   PASS inbound bound: [4] cycles over 8 lanes, at most 5 and equal
+   PASS inbound specification: [4] cycles, the specification gives 4
+   PASS outbound bound: [4] cycles over 8 lanes, at most 5 and equal
+   PASS outbound specification: [4] cycles, the specification gives 4
+   spine-latency: 21 passed, 0 failed
+
+The lane reset arrives with the latency of the symbols on every lane.

@@ -63,8 +63,8 @@ requirement was eased.
    * - R8
      - medium
      - The macros alone draw 128 mW. A top grid fed as in the kit's example exceeds a 2.0% share.
-     - The drop is shared 0.8% partition and 2.2% top, with wide M9 and bumps at 35 um or closer over the macro columns.
-     - Top ``ir`` check, which reads the lanes' power but fails its 2.2% share (4.58%).
+     - The drop is shared 0.8% partition and 2.2% top, with bumps 35 um apart in five columns and the top grid of section 7.3 of the specification (see P1).
+     - Lane ``ir`` check (0.64%, lane run r10) and top ``ir`` check (0.96%, run F).
    * - C1
      - high
      - With noise scale 0.5 a noise-free +3A arrives as +1.5A, and a lane with fixed levels decides +A, giving a confident wrong LLR.
@@ -83,10 +83,52 @@ requirement was eased.
    * - C4
      - medium
      - The top IR analysis could load the grid without the lanes' 16 mW of SRAM and their logic.
-     - The sign-off tool counts each hardened block with its own run's power, 412 mW for the cluster in all.
-     - Top ``ir`` check, which reads the lanes' power but fails its 2.2% share (4.58%).
+     - The sign-off tool counts each hardened block with its own run's power, 410 mW for the cluster in all.
+     - Top ``ir`` check with the lanes' power, 0.85% VDD and 0.96% VSS (run F).
    * - C5
      - medium
      - A reset pipeline could release old LLRs after a short reset, or clear the first symbols after it.
      - The alignment stage drops every beat within seven edges after a low ``rst_n``, and the lanes see reset with the data's latency, so any pulse length is enough.
      - Bench runs ``reset_symbol`` and ``reset_config``, with one-cycle pulses and a beat in the first cycle after each reset.
+
+2. Faults found in closure
+==========================
+
+Closure of the routed top found five more faults in the plan and its
+flow. Each was shown on a layout, and the table gives the case, the fix
+and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The sign-off solver sinks each lane's 71 mA at the middle row of its M5 straps. With M7 at a 10.8 um pitch and each bump one 1.6 um point on one M9 strap, the top grid dropped 4.58% against its 2.2% share. Setting the resistance of M5, M7 or M9 to zero alone took 2.4 points off each.
+     - An M6 VSS and VDD pair 0.35 um either side of every lane's middle row, M7 at 2.7 um, M8 and M9 at 5.4 um, M5 at 2.7 um in the spine and strip, and each bump a 12 um pad on every M9 strap of its net (specification, section 7.3).
+     - Top ``ir`` check, run F.
+   * - P2
+     - medium
+     - The tree builder gave the eight lanes one H-tree level whose two buffers drove four lanes each. Lane clock pins spread from 162 to 254 ps at FF, the stations were clocked 30 to 130 ps after the lanes' registers, and hold repair added 3,529 buffers after the tree.
+     - A balanced trunk of the project's own to the lanes' clock pins, and each pair row's spine registers on a root behind that pair's leaf after two delay buffers (specification, section 6).
+     - Clock arrivals after the tree and hold buffers of run F, flat hold at FF.
+   * - P3
+     - medium
+     - The lane's VSS strap overhung the east ends of the 64x28 macros' M4 rails. The vias there left 0.218 x 0.096 um islands of M4 in the GDS, 32 a lane, which broke M4.W.3 (50 markers in the windows drawn at the top).
+     - The lane's strap offset is 0.936 um, so each strap ends inside the rail.
+     - Lane run r10 (no ``VIA45_1_3``), top ``drc`` check of run F.
+   * - P4
+     - medium
+     - The top's chains ran through the spine first, so lane 0's ``scan_in`` was driven by a spine flop where the RTL joins it to the port, and equivalence failed on four lane inputs.
+     - Each chain runs through lanes 0 to 7 first and ends in the south strip beside its ``scan_out`` pin, which is timed in mode ``func``.
+     - Top ``equiv`` and ``rtl`` checks, scan flush at the top, run F.
+   * - P5
+     - low
+     - The top ECO extracted parasitics before routing again, which removes the router's patches from every wire in memory (30,982 to none on the routed lane), and detailed routing then saw 508,403 violations.
+     - The ECO reads the flow's SPEF, reroutes only the nets it touches, and extracts after the database is written.
+     - ``make top-eco`` on run F.

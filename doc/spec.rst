@@ -485,7 +485,60 @@ The top uses M1 to M7 for signals and M8 and M9 for its grid.
 ---------
 
 The static drop is shared 0.8% inside the partition and 2.2% in the top
-grid. The partition is analysed fed at the points where the top's via
-stacks land on its M5 straps. The top grid is fed at bumps on M9, at a
-35 um pitch in y and over both macro columns in x, so that each rail has
-bumps at most 35 um apart over the macros.
+grid, 5.6 mV and 15.4 mV of the 0.7 V supply. A lane draws 49.8 mW on the
+workload, 71.2 mA on each rail, and the cluster about 410 mW, 590 mA on
+each rail, of which the spine and the strip take about 16 mA.
+
+The cluster is fed through bumps on M9 in a regular pattern of five
+columns, 8 um from each die edge and at a quarter, half and three
+quarters of the die width, with rows 35 um apart and VSS rows half a
+pitch above VDD rows. That gives 60 VDD and 55 VSS bumps, about 9.8 mA
+and 10.7 mA each. Each bump is a 12 um pad that lands on every M9 strap
+of its net under it, two or three straps.
+
+The partition is analysed fed at the points where the top's via stacks
+land on its M5 straps (0.312 um wide, every 2.16 um on each rail, 36 a
+rail). The sign-off solver sinks a lane's current at the middle row of
+those straps, about 2 mA a strap, so the top grid brings the current
+down to that row. The table below gives the top grid on each rail.
+
+======  ==========  ==========  ===========  ==================================
+Layer   Direction   Width (um)  Pitch (um)   Place
+======  ==========  ==========  ===========  ==================================
+M1, M2  horizontal  0.018       0.54         cell rows of the spine and strip
+M5      vertical    0.12        2.7          spine and strip
+M6      horizontal  0.608       5.4          VSS 0.35 um below and VDD 0.35 um
+                                             above each lane's middle row
+M7      vertical    0.544       2.7          whole die
+M8      horizontal  1.6         5.4          whole die
+M9      vertical    1.6         5.4          whole die, bump landing
+======  ==========  ==========  ===========  ==================================
+
+M6 and M7 stay under the deck's width of 0.64 um, at odd multiples of
+32 nm. The M6 pitch divides the pair pitch (91.8 um) 17 times, so every
+lane has the same pair at its middle row. The M6 to M7 vias are cut at a
+pitch of 0.34 x 0.08 um and the M8 to M9 vias at 0.114 um, as the deck's
+via spacing requires.
+
+On run F the sign-off run measured 0.85% on VDD and 0.96% on VSS, both
+at a lane's middle row. The table below shows where that drop lies: the
+same solver script was run again with the resistance of one layer, or of
+all via layers from V5 to V8, set to zero.
+
+=======================  ===========  ===========
+Resistance set to zero   VDD drop     VSS drop
+=======================  ===========  ===========
+none                     0.85%        0.96%
+M5 (lane straps)         0.39%        0.25%
+M6                       0.89%        0.80%
+M7                       0.43%        0.44%
+M8                       0.64%        0.77%
+M9                       0.47%        0.59%
+V5 to V8                 0.53%        0.64%
+=======================  ===========  ===========
+
+No layer holds more than half of the drop. With M6 ideal the worst VDD
+point moves from lane 5 to a clock buffer in the spine beside it, where
+the drop is slightly higher. The
+partition adds its own 0.64% (lane run r10), so the worst rail sees
+about 1.6% of the 3% allowed.

@@ -5,15 +5,16 @@
 
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 
-# Layout, netlist and parasitics come straight from the flow's final
-# results, with the flow's own constraints beside them. Abstract and timing
-# views come from the views targets.
+# Layout and netlist come straight from the flow's final results, with the
+# flow's own constraints beside them, and the parasitics of each corner from
+# the level's sign-off run, which make signoff makes first. Abstract and
+# timing views come from the views targets.
 define handoff_level
 	rm -rf $(HANDOFF_DIR)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1)
 	cp $(2)/6_final.gds  $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp $(2)/6_final.v    $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	for corner in SS TT FF; do cp $(CURDIR)/build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; done
 	cp $(2)/6_final.sdc  $(HANDOFF_DIR)/$(1)/$(1)_flow.sdc
 	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib $(HANDOFF_DIR)/$(1)
 endef

@@ -38,4 +38,9 @@ tA         siso_cluster  placement   +4.0      0         -          0         - 
 tD so      siso_cluster  sign-off    +26.4     0         -9.6       0         0    n/a         top_tA_tE.rst
 tE so      siso_cluster  sign-off    +34.9     0         +15.7      0         50   2812        top_tA_tE.rst
 tE eco so  siso_cluster  sign-off    +28.6     0         +14.6      0         50   2813        top_eco.rst
+r10        siso_lane     GDS         +11.9     0         +12.1      0         0    3394        lane_r10.rst
+r10 so     siso_lane     sign-off    +11.9     0         +12.1      0         0    3394        lane_r10.rst
+F0         siso_cluster  global rt.  +3.1      0         +23.0      0         -    n/a         top_F.rst
+F          siso_cluster  GDS         +24.9     0         n/a        0         0    2702        top_F.rst
+F eco so   siso_cluster  sign-off    +24.9     0         +15.2      0         0    2702        top_F.rst
 =========  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
