@@ -10,7 +10,7 @@ Finke-SISO timing budgets
 1. Cluster ports
 ================
 
-The cluster's port budgets are those of the statement of work. They are
+The cluster's port budgets are those of the specification. They are
 given in mode ``func`` below, and mode ``shift`` keeps the same fractions
 of its 10 ns period.
 

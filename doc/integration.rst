@@ -43,9 +43,8 @@ to east. The control group lies under the spine, about the die's centre
 line at 88.992 um, with the input bus west of it and the output bus east
 of it.
 The table below gives the groups with the x of the first and last pin
-centre, from the trial top run. Run E with ECO has every signal pin at
-the same position, since the positions follow from the die width and the
-pin order.
+centre, from run F. The positions follow from the die width and the pin
+order alone, and every earlier layout has them too.
 
 ============  ===================================  ====  =================  =====================
 Group         Ports                                Pins  x span (um)        Neighbour
@@ -58,7 +57,7 @@ Control       ``rst_n``, ``scan_en``,              12    86.124 to 91.404   cloc
 Output bus    ``llr_valid``, ``llr_data[143:0]``   145   91.884 to 161.004  LLR sink
 ============  ===================================  ====  =================  =====================
 
-Both buses are lane-major. In the trial top run, the fields
+Both buses are lane-major. In run F, the fields
 ``sym_i[10k+9:10k]`` and ``sym_q[10k+9:10k]`` of lane k lie from
 9.324 + 9.6k to 18.444 + 9.6k um, its field ``llr_data[18k+17:18k]``
 from 92.364 + 8.64k to 100.524 + 8.64k um, and the clock pin is at
@@ -67,10 +66,9 @@ from 92.364 + 8.64k to 100.524 + 8.64k um, and the clock pin is at
 2.2 Pin tables
 --------------
 
-The tables below are generated from the placed top database by
+The tables below are generated from the top database by
 ``flow/scripts/pin_table.py`` and list each group in bit order. They come
-from the trial top run and are regenerated from the final top database
-with the command below.
+from run F's final database, with the command below.
 
 ::
 
@@ -97,18 +95,24 @@ count from this mean arrival, because the constraints refer every input
 and output delay to the clock pin of the register nearest the mean. The
 registers at the ports must lie within 50 ps of the mean.
 
-The figures below come from the sign-off of run E with ECO, and the last
+The figures below come from the sign-off of run F with ECO, and the last
 two rows from its hand-off views. Times are in ps.
 
 =============================================  ===============  ===============  ===============
 Figure                                         SS               TT               FF
 =============================================  ===============  ===============  ===============
-Insertion delay, mean arrival at registers     509.6            386.4            315.6
-Latest port register, of ``llr_data[38]``      540.0            416.9            345.8
-Largest distance of a port register from mean  30.4             30.5             30.2
-Clock tree path of the Liberty view, rise      152.2 to 557.6   124.3 to 438.0   108.0 to 366.7
-``clk`` pin capacitance (fF)                   12.97            13.15            13.42
+Insertion delay, mean arrival at registers     566.0            414.8            326.5
+Port register furthest from the mean           527.8            379.9            294.5
+(``beat_i[8]``)
+Its distance from the mean                     38.2             34.9             32.0
+Clock tree path of the Liberty view, rise,     483.0 / 330.5    365.3 / 258.4    285.4 / 213.9
+min / max
+``clk`` pin capacitance (fF)                   3.11             3.29             3.57
 =============================================  ===============  ===============  ===============
+
+The Liberty views give a minimum clock tree path above their maximum on
+the rising edge at every corner, so the chip should take the insertion
+delay from the first row and not from the views' clock tree paths.
 
 The chip's tree must reach ``clk`` one insertion delay ahead of the chip
 registers that drive and take the cluster's ports, so that they are
@@ -149,12 +153,11 @@ accepted, as in section 1.
 5.1 Supply pins
 ---------------
 
-The supply pins are ``VDD`` and ``VSS``. In the trial top run they are
-straps on M9 1.6 um wide that run over the whole height of the die, from
-y = 1.071 to 399.609 um. Each net has a strap every 5.4 um, each ``VDD``
-strap lies 2.7 um east of a ``VSS`` strap, and there are 32 ``VDD`` and
-33 ``VSS`` straps. Run E with ECO has the earlier grid, with a strap of
-each net every 10.8 um. The supply is 0.70 V at TT, 0.63 V at SS and
+The supply pins are ``VDD`` and ``VSS``. In run F they are straps on M9
+1.6 um wide that run over the whole height of the die, from y = 1.071 to
+399.609 um. Each net has a strap every 5.4 um, each ``VDD`` strap lies
+2.7 um east of a ``VSS`` strap, and there are 32 ``VDD`` and 33 ``VSS``
+straps. The supply is 0.70 V at TT, 0.63 V at SS and
 0.77 V at FF.
 
 5.2 Bumps
@@ -183,18 +186,18 @@ logic and the spine.
 
 The table below gives the power of the workload test at 1.0 GHz at TT,
 averaged over its 2,416 ns. The currents are the power at 0.70 V. The
-sign-off of run E with ECO counts each lane with the 50.09 mW of the lane
-r9 sign-off. The activity comes from a run without cell delays, so glitch
+sign-off of run F counts each lane with the 49.85 mW of the lane r10
+sign-off. The activity comes from a run without cell delays, so glitch
 power is left out, and the SRAM power is only what their typical views
 state. Every figure is therefore an estimate.
 
 =====================================  ==========  ============  ============================
 Item                                   Power (mW)  Current (mA)  Run
 =====================================  ==========  ============  ============================
-Cluster                                412.1       589           run E with ECO, sign-off
-Eight lanes, 50.09 mW each             400.7       572           run E with ECO, sign-off
-Spine and south strip                  11.4        16            run E with ECO, sign-off
-One lane, newest layout                49.85       71.2          lane r10, sign-off
+Cluster                                410.3       586           run F with ECO, sign-off
+Eight lanes, 49.85 mW each             398.8       570           run F with ECO, sign-off
+Spine and south strip                  11.5        16            run F with ECO, sign-off
+One lane                               49.85       71.2          lane r10, sign-off
 =====================================  ==========  ============  ============================
 
 These are averages. No peak or dynamic current was analysed.
@@ -202,23 +205,24 @@ These are averages. No peak or dynamic current was analysed.
 5.4 Static drop
 ---------------
 
-The statement of work allows a static drop of 3% per rail, shared 0.8%
+The specification allows a static drop of 3% per rail, shared 0.8%
 inside the partition and 2.2% in the top grid, both measured from ideal
 supplies at the bumps. The two shares take the whole 3%, and none of it
 is left for the chip above the bumps. The drop in the chip's
 package, bumps and grid above them adds to the cluster's, and its limit
 is whatever the chip's own plan gives.
 
-The table below gives the drop measured so far against each share.
+The table below gives the drop measured against each share.
 
 ==================  =========  ===============  ===============  ========================
 Level               Share      ``VDD``          ``VSS``          Run
 ==================  =========  ===============  ===============  ========================
 Lane partition      0.8%       0.64% (4.45 mV)  0.57% (3.99 mV)  lane r10, sign-off
-Top grid            2.2%       4.58% (32 mV)    4.57% (32 mV)    run E with ECO, sign-off
+Top grid            2.2%       0.85% (5.96 mV)  0.96% (6.71 mV)  run F with ECO, sign-off
 ==================  =========  ===============  ===============  ========================
 
-The top grid of run E with ECO does not meet its share.
+Both levels meet their shares, and the worst rail sees about 1.6% in
+all, so about 1.4% of the 3% is left unused at the cluster.
 
 6. Hand-off views
 =================
@@ -228,27 +232,31 @@ The top grid of run E with ECO does not meet its share.
 table below lists those of the cluster. The lane's are named the same
 way.
 
-=========  ================================  =======================================================
-View       File                              Content
-=========  ================================  =======================================================
-GDS        ``siso_cluster.gds``              layout with the lanes
-LEF        ``siso_cluster.lef``              abstract, pins and obstructions
-Liberty    ``siso_cluster_slow.lib``         SS, 0.63 V, 100 C
-Liberty    ``siso_cluster_typical.lib``      TT, 0.70 V, 25 C
-Liberty    ``siso_cluster_fast.lib``         FF, 0.77 V, 0 C
-Netlist    ``siso_cluster.v``                routed netlist, lanes as instances of ``siso_lane``
-SPEF       ``siso_cluster.spef``             the flow's extraction, one file for every corner
-SDC        ``siso_cluster.sdc``              the flow's final constraints, mode ``func``
-=========  ================================  =======================================================
+=======  =================================  =============================================================
+View     File                               Content
+=======  =================================  =============================================================
+GDS      ``siso_cluster.gds``               layout with the lanes
+LEF      ``siso_cluster.lef``               abstract, pins and obstructions
+Liberty  ``siso_cluster_slow.lib``          SS, 0.63 V, 100 C
+Liberty  ``siso_cluster_typical.lib``       TT, 0.70 V, 25 C
+Liberty  ``siso_cluster_fast.lib``          FF, 0.77 V, 0 C
+Netlist  ``siso_cluster.v``                 routed netlist, lanes as instances of ``siso_lane``
+SPEF     ``siso_cluster_SS.spef``           the sign-off run's extraction at SS, also ``_TT`` and ``_FF``
+SDC      ``siso_cluster_func_slow.sdc``     sign-off constraints of mode ``func`` at SS, resolved
+SDC      ``siso_cluster_func_typical.sdc``  the same at TT, and ``_func_fast.sdc`` at FF
+SDC      ``siso_cluster_shift_slow.sdc``    mode ``shift`` at SS, also ``_typical`` and ``_fast``
+SDC      ``siso_cluster_flow.sdc``          the flow's final constraints, for reference
+=======  =================================  =============================================================
 
-The hand-off holds one SDC a level. It times mode ``func`` with the
+The mode SDCs are the sign-off constraints (``constraints/siso_cluster.sdc``
+with ``SIGNOFF_MODE`` set to ``func`` or ``shift``), read on the final
+layout with its parasitics at one corner and written with every value
+resolved, since their port delays count from the mean clock arrival of
+that corner. They hold case analysis on ``scan_en`` and ``test_mode``
+and read anywhere. The flow's SDC times mode ``func`` with the
 multicycle paths from ``scan_en`` and ``test_mode`` of section 7 and no
-case analysis, and it refers the port delays to the clock pin of an
-internal register, so it reads only with the netlist. The constraints of
-both modes are those of the sign-off, ``constraints/siso_cluster.sdc``,
-read with ``SIGNOFF_MODE`` set to ``func`` or ``shift``. They source the
-clock-arrival procedures of the ``signoff`` command and read only where
-it is installed.
+case analysis, and refers the port delays to the clock pin of an
+internal register, so it reads only with the netlist.
 
 The views leave out the items below.
 
@@ -295,8 +303,7 @@ sign-off and is not timed as such.
 
 The chain lengths below come from the lane's stitch record
 ``build/siso_lane/results/asap7/siso_lane/base/scan_chains.txt``, of the
-layout of lane r10, and from the spine's ``scan_chains.txt`` of the trial
-top run.
+layout of lane r10, and from the spine's ``scan_chains.txt`` of run F.
 
 =====  ================  =================  ===========  ===========  ========
 Chain  Input             Output             Lane flops   Spine flops  Total
@@ -312,20 +319,12 @@ The longest chain needs 3,783 shift cycles, 37.83 us at 100 MHz.
 8. Open items
 =============
 
-The figures of run E with ECO and of the trial top run in this document
-are replaced by those of the final top run and its sign-off. The rows
-below of the table of targets and results in the README must name that
-run, and their figures go into the sections given:
+The cluster and the lane are signed off on run F with ECO and lane run
+r10. The items below remain open for integration.
 
-- top setup at SS and hold at FF, extracted, together with the clock
-  figures of section 3,
-- top static IR drop, section 5.4, where the 2.2% share is not met in
-  run E with ECO,
-- top sign-off verdict, with the equivalence of lane 0's scan inputs and
-  the M4.W.3 markers that are open in run E with ECO,
-- power at 1.0 GHz on the workload, section 5.3,
-- scan chain lengths, section 7.
-
-The pin tables of section 2.2 are regenerated from the final database
-with the command given there, and the spans of section 2.1 are compared
-with them.
+- No check has been run on two clusters placed edge to edge.
+- The clock tree paths of the Liberty views have their minimum above
+  their maximum on the rising edge (section 3).
+- A capture cycle of scan is not timed as a mode of its own (section 7).
+- Every figure that involves the SRAMs rests on their typical views
+  (section 6).
