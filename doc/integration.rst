@@ -252,8 +252,12 @@ The mode SDCs are the sign-off constraints (``constraints/siso_cluster.sdc``
 with ``SIGNOFF_MODE`` set to ``func`` or ``shift``), read on the final
 layout with its parasitics at one corner and written with every value
 resolved, since their port delays count from the mean clock arrival of
-that corner. They hold case analysis on ``scan_en`` and ``test_mode``
-and read anywhere. The flow's SDC times mode ``func`` with the
+that corner. They hold case analysis on ``scan_en`` and ``test_mode``,
+and each port delay names its reference register inside the cluster, so
+they read with the cluster's netlist. A user of the Liberty view alone
+counts the port delays from the insertion delay of section 3; the views
+leave out the 5% derates at the inputs and are 20 to 60 ps optimistic
+there (runs, cluster Liberty view against flat port timing). The flow's SDC times mode ``func`` with the
 multicycle paths from ``scan_en`` and ``test_mode`` of section 7 and no
 case analysis, and refers the port delays to the clock pin of an
 internal register, so it reads only with the netlist.
