@@ -9,48 +9,53 @@ is a hardened partition (`siso_lane`, placed eight times), and the top
 level (`siso_cluster`) holds the spine: the south-edge ports, the
 configuration parser, noise scaling, bus stations and output clipping.
 
-<img src="runs/siso_cluster_tA_place.png" height="260"> <img src="runs/siso_lane_r9_route.png" height="260">
+<img src="runs/siso_cluster_F_route.png" height="420"> <img src="runs/siso_lane_r10_route.png" height="210">
 
-The pictures show the top placed with its south strip fenced (run A) and
-the routed lane (run r9).
+The pictures show the routed top of run F, with the eight partitions
+outlined in black and their SRAMs in magenta, and the routed lane of run
+r10 (`make pictures`).
 
-**The cluster is not signed off.** The lane partition gives SIGNOFF PASS
-(run r9, commit 2fba4f1). The top level has been routed to GDS, with an
-ECO for its last slew misses, but its `signoff` run still fails on static
-IR drop, on the scan order at lane 0 (equivalence), and on one DRC rule.
-Each open item stands in `signoff/pending` with its figure.
+**Both levels are signed off.** The lane partition gives SIGNOFF PASS
+(lane run r10) and the top level SIGNOFF PASS (run F with its ECO), each
+with its own `signoff` run, and every own check passes on those layouts.
+The status of the full rebuild from a clean checkout (`make signoff`) is
+given in the section below the table.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran on. Runs
 are recorded in `runs/`, and "so" marks a run of the `signoff` command.
+Run F and lane run r10 were made at commit 562c345 at 8 threads, and the
+top's sign-off figures are recorded in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS | lane r9 so, 2fba4f1 |
-| Lane setup at SS and hold at FF, extracted, both modes | 0 ps | +14.8 ps, +12.3 ps | lane r9 so, 2fba4f1 |
-| Lane placed, with scan, gates, 5% OCV, 30 ps uncertainty | at least -50 ps | 0.0 ps | lane r7, f640ed3 |
-| Lane static IR drop | at most 0.8% | 0.63% VDD, 0.59% VSS | lane r9 so, 2fba4f1 |
-| Top setup at SS and hold at FF, extracted | 0 ps | +28.6 ps, +14.6 ps | top E with ECO, so, 52f0de8 |
-| Flat timing across both levels | 0 ps | +14.3 ps setup at SS, +0.4 ps hold at FF | `make flat-timing` on top E and lane r9 |
-| Top static IR drop | at most 2.2% | 4.58% VDD, 4.57% VSS (not met) | top E with ECO, so, 52f0de8 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, equiv, rtl, ir and drc open in `signoff/pending` | top E with ECO, so, 52f0de8 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane r10 so, 562c345 |
+| Lane setup at SS and hold at FF, extracted, both modes | 0 ps | +11.9 ps, +12.1 ps | lane r10 so, 562c345 |
+| Lane static IR drop | at most 0.8% | 0.64% VDD, 0.57% VSS | lane r10 so, 562c345 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run F with ECO, so, 562c345 |
+| Top setup at SS and hold at FF, extracted, both modes | 0 ps | +24.9 ps, +15.2 ps | run F with ECO, so, 562c345 |
+| Top static IR drop | at most 2.2% | 0.85% VDD, 0.96% VSS | run F with ECO, so, 562c345 |
+| Top clock skew, clock-pin slew at TT, port skew | slew at most 60 ps, port skew at most 50 ps | 81 ps, 33.5 ps, 38.2 ps | run F with ECO, so, 562c345 |
+| Top DRC (ASAP7: no class beyond a stock block's), LVS, routing | none | 0 markers, LVS and routing pass | run F with ECO, so, 562c345 |
+| Flat timing across both levels, mode func | 0 ps | +11.9 ps setup at SS, +12.1 ps hold at FF | `make flat-timing` on run F and lane r10 |
+| Flat timing, mode shift | 0 ps | see `runs/flat_F.rst` | `make flat-timing-shift` on run F and lane r10 |
 | Throughput | 1 symbol per cycle per lane | 1.0 | bench workload, every so run |
-| Lane size | about 24,000 cells, ceiling 48,000 | 19,433 cells after synthesis | lane r9 so |
-| Spine size | about 15,000 cells, ceiling 30,000 | 17,935 cells after synthesis | top E with ECO, so, 52f0de8 |
-| Cluster size | about 207,000 cells | 173,399 cells with LANES = 8 | lane r9, top E |
-| Partition utilisation | 52% | 52.4% routed | lane r9 |
-| SLVT share | at most 28% at each level | 0% in the lane and in the spine | `make slvt-share` |
-| Spine latency | at most 5 cycles each way, equal on all lanes | 4 in and 4 out on every lane | `make spine-latency` |
-| Scan | every register on a chain | 4 chains of up to 3,783 flops flushed at the top, 4 of up to 408 in the lane | `make scan-flush-lane scan-flush-top` |
-| Coverage | 90% of lines and branches | 100% and 100% | lane r9 so |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | lane r9 so |
-| Power at 1.0 GHz, workload | | 50.1 mW a lane, 412 mW the cluster (estimate, typical SRAM views) | lane r9 so, top E so |
+| Lane size | about 24,000 cells, ceiling 48,000 | 19,340 after synthesis, 19,672 placed | lane r10 so |
+| Spine size | about 15,000 cells, ceiling 30,000 | 17,935 after synthesis, 20,531 placed | run F with ECO, so |
+| Cluster size | about 207,000 cells | 172,655 after synthesis, 177,907 placed, 159,871 logic cells (`all_levels_cells`) | lane r10 so, run F so |
+| Partition utilisation | 52% | 52.2% routed | lane r10 so |
+| SLVT share | at most 28% at each level | 0% in the lane and in the spine | `make slvt-share` on run F and lane r10 |
+| Spine latency | at most 5 cycles each way, equal on all lanes | 4 in and 4 out on every lane, routed netlist | `make spine-latency` on run F |
+| Scan | every register on a chain | 4 chains through lanes 0 to 7 and then 519, 519, 519 and 515 spine flops, flushed | `make scan-flush-top scan-flush-lane` on run F and lane r10 |
+| Coverage | 90% of lines and branches | 100% and 100% | run F so |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | run F so |
+| Power at 1.0 GHz, workload | | 49.8 mW a lane, 410 mW the cluster (estimate, typical SRAM views) | lane r10 so, run F so |
 
-The number of lanes stays at 8. Eight lanes give 173,399 cells after
-synthesis and four would give about 87,000, so eight come nearer the
-planned 207,000. Every figure that involves the SRAMs rests on their
-typical-only views and is an estimate.
+The number of lanes stays at 8. Eight lanes give 172,655 cells after
+synthesis and 177,907 placed; four would give about 87,000, so eight come
+nearer the planned 207,000. Every figure that involves the SRAMs rests on
+their typical-only views and is an estimate.
 
 ## Using it
 
@@ -85,11 +90,17 @@ Other targets:
 | `make top-eco` | the top's scripted ECO on its routed database |
 | `make top-check` | top floorplan targets on the placed database |
 | `make checks` | scan flush, SLVT share, partition outlines and spine latency |
-| `make flat-timing` | flat timing across both levels at SS and FF |
-| `make top-views`, `make handoff` | the cluster's LEF and Liberty at each corner, and GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make checks-bad` | each own check on a damaged input, where it must fail |
+| `make flat-timing`, `make flat-timing-shift` | flat timing across both levels at SS and FF, modes func and shift |
+| `make top-views`, `make handoff` | the cluster's LEF and Liberty at each corner, and GDS, LEF, Liberty, netlist, SPEF of each corner and SDC of each mode and corner, of both levels, in `build/handoff/` |
+| `make pictures` | the routed top and lane as PNG in `build/pictures/` |
 | `signoff run signoff/siso_lane.toml`, then `signoff/siso_cluster.toml` | the sign-off of each level |
+| `make signoff` | both levels from the checkout to GDS with the top ECO, both sign-off runs, every own check, flat timing in both modes and the hand-off views, at a fixed thread count (`SIGNOFF_CORES`, 8), with one verdict line each in `build/signoff_logs/verdicts.txt`; it takes about three hours |
 
-Stages rerun only when the content of their inputs changes.
+Stages rerun only when the content of their inputs changes. The
+generated files in `doc/generated/` come from `flow/scripts/pin_table.py`,
+`bus_report.py` and `boundary_table.py` on the final databases and the
+flat timing run.
 
 ## Documents
 
@@ -99,6 +110,9 @@ Stages rerun only when the content of their inputs changes.
 | `doc/interface.rst` | ports, registers, latency and ordering at both levels |
 | `doc/design_review.rst` | faults found in the plan, their fixes and covering runs |
 | `doc/verification.rst` | model, bench runs, own checks and what is not verified |
+| `doc/bus_plan.rst` | buses, stations, routed layers and latency of every lane |
+| `doc/budgets.rst` | cluster and partition port budgets, and the margins of every lane |
+| `doc/integration.rst` | integration notes for the chip: pins, clock, reset, power, views, scan |
 | `runs/runs.rst` | table of implementation runs, with a record of each |
 
 ## RTL freeze
