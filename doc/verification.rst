@@ -183,7 +183,7 @@ bench       The 11 runs of section 3 in Verilator                            pas
 coverage    Line and branch coverage of all runs together, bar 90%           pass, lines 312 of 312, branches 139 of 139
 mutants     30 mutants over all modules (bar 26) and 20 in control logic     pass, 28 of 30 and 20 of 20 in each of two
             (bar 14), each must fail a run                                   draws (section 6)
-gatesim     The bench on the synthesised and final netlists from three       not run on the current netlists
+gatesim     The bench on the synthesised and final netlists from three       pass on lane r10 and on run F (22 of 22 items)
             random starts and from all ones
 ==========  ===============================================================  ================================================
 
@@ -241,7 +241,8 @@ cluster bench copy, run ``corner``         fails with 2 mismatches, ``scan_en`` 
 =========================================  ===========================================================  ========
 
 Most of each scan-flush time is the Verilator build of the lane netlist.
-The top-level scan flush runs the same assertion but was not run here.
+The top-level scan flush runs the same assertion, and passed on run F
+(17 of 17 items, four chains of 3,783, 3,783, 3,783 and 3,755 flops).
 
 6. Mutant survivors
 ===================

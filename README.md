@@ -18,8 +18,7 @@ r10 (`make pictures`).
 **Both levels are signed off.** The lane partition gives SIGNOFF PASS
 (lane run r10) and the top level SIGNOFF PASS (run F with its ECO), each
 with its own `signoff` run, and every own check passes on those layouts.
-The status of the full rebuild from a clean checkout (`make signoff`) is
-given in the section below the table.
+The full rebuild from a clean checkout is described below the table.
 
 ## Targets and results
 
@@ -56,6 +55,29 @@ The number of lanes stays at 8. Eight lanes give 172,655 cells after
 synthesis and 177,907 placed; four would give about 87,000, so eight come
 nearer the planned 207,000. Every figure that involves the SRAMs rests on
 their typical-only views and is an estimate.
+
+## Rebuild from a clean checkout and release
+
+`make signoff` ran from a clean checkout of commit 562c345 at 6 threads,
+in a build folder of its own, and gave the verdicts below.
+
+| Step | Verdict |
+|---|---|
+| lane layout, `siso_lane` sign-off | PASS, SIGNOFF PASS |
+| top layout with ECO | PASS (76 min) |
+| `siso_cluster` sign-off | SIGNOFF FAIL: 29 checks passed, `record` failed |
+| scan flush of both levels, four-state run, SLVT share, partition geometry, spine latency | PASS |
+| flat timing, mode func | PASS |
+| flat timing, mode shift | FAIL: the script stopped on a pin without arrival |
+| hand-off views | PASS |
+
+Both failures had causes outside the layouts. `record` compared the
+figures with `runs/signoff.csv`, which still held run E's (4.58% drop
+and others); run F's sign-off then recorded them (commit 1da5d02). The
+flat timing script stopped in mode shift on a boundary pin with no
+arrival, and was fixed (commit f736976). On the same clean build, at
+commit c7eb384, `signoff run --release` ran at both levels; the release
+record is `runs/release.rst`.
 
 ## Using it
 
@@ -133,20 +155,32 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
 
 ## Open items
 
-- Top static IR drop of 4.58% against the 2.2% share. The grid from the
-  bumps down to the lanes' M5 straps needs to be redesigned.
-- Top scan order: each top chain runs through the spine before the
-  lanes, so lane 0's `scan_in` is driven by a spine flop where the RTL
-  has the `scan_in` port, which the equivalence checks report. The chains
-  are to run through the lanes first and end in the spine.
-- 50 markers of DRC rule M4.W.3 at the SRAM pin edge of lane 5 at the
-  top, not explained yet. The lane's own deck passes on every window.
-- The routed lane was built before the assertion-arming change, so the
-  lane's stage stamps no longer match its sources, and the next `make`
-  of a lane or top stage rebuilds the lane and then the top from the
-  committed files. The sign-off runs above read the current RTL, which
-  differs from the layout's only in assertion code that synthesis
-  removes.
-- The per-partition budgets were rebudgeted from flat timing at the
-  maximum. The input minimum of -20 ps that flat timing asks for waits
-  for the next implementation of the lane.
+- One `make signoff` has not yet passed every step in a single run at
+  one commit: the run at 562c345 failed `record` and flat timing in mode
+  shift, both fixed later and passed again on the same build (section
+  above).
+- The top ECO reroutes only the nets it touches, but detailed routing
+  still makes its first passes over the whole top, 25 minutes for six
+  nets in run F.
+- The cluster's Liberty views give a minimum clock tree path above the
+  maximum on the rising edge, and leave the 5% derates out at the
+  inputs, which makes them 20 to 60 ps optimistic there
+  (`runs/liberty_vs_flat.rst`). The integration notes give the figures
+  to use instead.
+- The placer spreads each lane's pair and lane stations along the spine
+  instead of keeping them in the lane's pair row. Latency is 4 cycles on
+  every lane, but the far lanes carry the longest wires (bus plan,
+  section 3).
+- In the clean build the top was laid out again from synthesis after
+  `make lane-views` had rewritten the lane's views, so their content had
+  changed. This was seen once and not examined.
+- Flat timing counts the port budgets from the mean arrival over every
+  register, lanes included (619.5 ps at SS in run F), where the top's
+  sign-off counts from the spine's registers alone (566.0 ps).
+- Own checks leave out: timing in the spine-latency simulation (cycle
+  counts only); in the bus report, scan and test nets shared by lanes are
+  counted in each lane; the layout picture tells supply from signal
+  wires by shape.
+- Every figure that involves the SRAMs rests on their typical-only views
+  and is an estimate. No check has been run on two clusters placed edge
+  to edge.
