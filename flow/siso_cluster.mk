@@ -148,14 +148,21 @@ $(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/route.done $(CLUSTER_STAMPS)/fin
 # ---------------------------------------------------------------------------
 
 # Buffers the slow nets and clock pins of the routed top into the variant
-# eco, and gives it the flow's final report and GDS.
+# eco, and gives it the flow's final report and GDS. It reruns when the
+# routed top or the script changes.
+CLUSTER_ECO_INPUTS = $(CLUSTER_FLOW)/eco.tcl
+$(eval $(call cluster_stamp,eco,$(CLUSTER_ECO_INPUTS)))
+
 .PHONY: top-eco
-top-eco:
+top-eco: $(CLUSTER_STAMPS)/eco.done
+
+$(CLUSTER_STAMPS)/eco.done: $(CLUSTER_STAMPS)/final.done $(CLUSTER_STAMPS)/eco.sha
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(CLUSTER_RESULTS) \
 	  RUN_SCRIPT=$(CLUSTER_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-6_report
 	cp $(CLUSTER_RESULTS)/scan_chains.txt $(CLUSTER_ECO_RESULTS)/scan_chains.txt
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco $(CLUSTER_GDS_ARGS) do-gds
+	touch $@
 
 # ---------------------------------------------------------------------------
 # Views for the next level

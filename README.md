@@ -171,9 +171,12 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
   instead of keeping them in the lane's pair row. Latency is 4 cycles on
   every lane, but the far lanes carry the longest wires (bus plan,
   section 3).
-- In the clean build the top was laid out again from synthesis after
-  `make lane-views` had rewritten the lane's views, so their content had
-  changed. This was seen once and not examined.
+- The stage stamps follow the content of their inputs, but each stage
+  calls the flow's own make, which compares file dates. In the clean
+  build, after `make lane-views` had rewritten the lane's views with the
+  same content and new dates, the top's clock-tree stage made the flow
+  redo synthesis to placement. Calling the flow's `do-` targets from the
+  stage rules would avoid it; this is not done.
 - Flat timing counts the port budgets from the mean arrival over every
   register, lanes included (619.5 ps at SS in run F), where the top's
   sign-off counts from the spine's registers alone (566.0 ps).
