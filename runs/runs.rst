@@ -18,7 +18,8 @@ ideal before the clock tree. Overflow, DRC and hold are shown as a dash
 where the stage had not been reached. Area is the standard-cell and
 macro area of the stage, for the top without the lanes. Rows marked so
 are runs of the sign-off command on that layout, with its own
-extraction, and their DRC count is that of the kit's deck.
+extraction, and their DRC count is that of the kit's deck. Run C is the
+clean rebuild of ``make signoff`` with its release runs.
 
 =========  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
 Run        Level         Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -43,4 +44,6 @@ r10 so     siso_lane     sign-off    +11.9     0         +12.1      0         0 
 F0         siso_cluster  global rt.  +3.1      0         +23.0      0         -    n/a         top_F.rst
 F          siso_cluster  GDS         +24.9     0         n/a        0         0    2702        top_F.rst
 F eco so   siso_cluster  sign-off    +24.9     0         +15.2      0         0    2702        top_F.rst
+C so       siso_lane     sign-off    +11.9     0         +12.1      0         0    3394        release.rst
+C so       siso_cluster  sign-off    +24.9     0         +15.2      0         0    2702        release.rst
 =========  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============

@@ -91,15 +91,15 @@ driving four lanes, one pair beside it and one pair 100 um away. The
 clock arrivals below were read on the databases after the tree, with
 placement parasitics, at FF.
 
-==============================================  ================  ==============
-Figure after the tree, FF                       Run F0 (E's tree)  Run F
-==============================================  ================  ==============
-Lane clock pins (ps)                            162 to 254        238 on all
-Spine flops (ps)                                301 to 431        322 to 385
-Stations against the lanes' registers (ps)      30 to 130 later   within 15
-Hold buffers after the tree                     3,529             2,171
-Hold buffers at global route                    504               72
-==============================================  ================  ==============
+==========================================  =================  ==========
+Figure after the tree, FF                   Run F0 (E's tree)  Run F
+==========================================  =================  ==========
+Lane clock pins (ps)                        162 to 254         238 on all
+Spine flops (ps)                            301 to 431         322 to 385
+Stations against the lanes' registers (ps)  30 to 130 later    within 15
+Hold buffers after the tree                 3,529              2,171
+Hold buffers at global route                504                72
+==========================================  =================  ==========
 
 The trunk (specification, section 6) has a root at the middle of the
 four pair rows, two branch buffers and a leaf at each pair row, and each

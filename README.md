@@ -17,8 +17,9 @@ r10 (`make pictures`).
 
 **Both levels are signed off.** The lane partition gives SIGNOFF PASS
 (lane run r10) and the top level SIGNOFF PASS (run F with its ECO), each
-with its own `signoff` run, and every own check passes on those layouts.
-The full rebuild from a clean checkout is described below the table.
+with its own `signoff` run, every own check passes on those layouts, and
+the release runs (`--release`) on a clean rebuild pass at both levels.
+The rebuild and release 1.0 are described below the table.
 
 ## Targets and results
 
@@ -56,10 +57,11 @@ synthesis and 177,907 placed; four would give about 87,000, so eight come
 nearer the planned 207,000. Every figure that involves the SRAMs rests on
 their typical-only views and is an estimate.
 
-## Rebuild from a clean checkout and release
+## Rebuild from a clean checkout and release 1.0
 
-`make signoff` ran from a clean checkout of commit 562c345 at 6 threads,
-in a build folder of its own, and gave the verdicts below.
+`make signoff` ran from a clean clone of commit 562c345 at 6 threads, in
+a build folder of its own (run C, `runs/release.rst`). It rebuilt both
+levels to GDS with the top ECO and gave the verdicts below.
 
 | Step | Verdict |
 |---|---|
@@ -72,12 +74,21 @@ in a build folder of its own, and gave the verdicts below.
 | hand-off views | PASS |
 
 Both failures had causes outside the layouts. `record` compared the
-figures with `runs/signoff.csv`, which still held run E's (4.58% drop
-and others); run F's sign-off then recorded them (commit 1da5d02). The
-flat timing script stopped in mode shift on a boundary pin with no
-arrival, and was fixed (commit f736976). On the same clean build, at
-commit c7eb384, `signoff run --release` ran at both levels; the release
-record is `runs/release.rst`.
+figures with `runs/signoff.csv`, which still held run E's; run F's
+sign-off recorded its own (commit 1da5d02). The flat timing script was
+fixed for mode shift (commit f736976). On the same clean build,
+`signoff run --release` then gave SIGNOFF PASS at both levels (the lane
+at commit c7eb384, the top, 30 checks, at 0d9da23), flat timing in mode
+shift passed, and every figure equals run F's and lane r10's.
+
+**Version 1.0** is the tag `v1.0`, on the commit that adds the release
+record. It differs from 0d9da23 only in the README and the run records.
+It holds the RTL, bench and model, the constraints, flows and scripts of
+both levels, the sign-off configuration with the locked limits, the
+documents and the run records; layouts and views are rebuilt by
+`make signoff`. The cluster and the lane are signed off on these runs,
+but one `make signoff` has not yet passed every step in a single run at
+one commit (Open items).
 
 ## Using it
 
@@ -158,7 +169,8 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
 - One `make signoff` has not yet passed every step in a single run at
   one commit: the run at 562c345 failed `record` and flat timing in mode
   shift, both fixed later and passed again on the same build (section
-  above).
+  above). The next run of `make signoff` on a checkout of `v1.0` is to
+  show every step passing.
 - The top ECO reroutes only the nets it touches, but detailed routing
   still makes its first passes over the whole top, 25 minutes for six
   nets in run F.
