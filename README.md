@@ -25,14 +25,16 @@ The rebuild and release 1.0 are described below the table.
 
 Each figure names the run that made it and the commit it ran on. Runs
 are recorded in `runs/`, and "so" marks a run of the `signoff` command.
-Run F and lane run r10 were made at commit 562c345 at 8 threads, and the
-top's sign-off figures are recorded in `runs/signoff.csv`.
+Lane run r10 was built from commit 341d4e0, whose lane sources are
+unchanged since, and run F at commit 562c345, both at 8 threads; the
+clean rebuild of run C reproduces every figure of both. The top's
+sign-off figures are recorded in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane r10 so, 562c345 |
-| Lane setup at SS and hold at FF, extracted, both modes | 0 ps | +11.9 ps, +12.1 ps | lane r10 so, 562c345 |
-| Lane static IR drop | at most 0.8% | 0.64% VDD, 0.57% VSS | lane r10 so, 562c345 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane r10 so, 341d4e0 |
+| Lane setup at SS and hold at FF, extracted, both modes | 0 ps | +11.9 ps, +12.1 ps | lane r10 so, 341d4e0 |
+| Lane static IR drop | at most 0.8% | 0.64% VDD, 0.57% VSS | lane r10 so, 341d4e0 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run F with ECO, so, 562c345 |
 | Top setup at SS and hold at FF, extracted, both modes | 0 ps | +24.9 ps, +15.2 ps | run F with ECO, so, 562c345 |
 | Top static IR drop | at most 2.2% | 0.85% VDD, 0.96% VSS | run F with ECO, so, 562c345 |
