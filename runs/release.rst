@@ -71,8 +71,8 @@ SS, hold +14.7 ps at FF). CI (``make ci``, at four threads) passed 11 of
 3. Version 1.0
 ==============
 
-The tag ``v1.0`` marks the commit that adds this record. It differs from
-0d9da23 only in this record, the run table and the README, so the
+The tag ``v1.0`` marks a commit that differs from 0d9da23 only in this
+record, the run table, the records of run F and the README, so the
 release runs above stand for it. It contains the RTL, bench and model,
 the constraints, flows and scripts of both levels, the sign-off
 configuration with the locked limits, the documents and the run records.

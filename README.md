@@ -83,8 +83,8 @@ fixed for mode shift (commit f736976). On the same clean build,
 at commit c7eb384, the top, 30 checks, at 0d9da23), flat timing in mode
 shift passed, and every figure equals run F's and lane r10's.
 
-**Version 1.0** is the tag `v1.0`, on the commit that adds the release
-record. It differs from 0d9da23 only in the README and the run records.
+**Version 1.0** is the tag `v1.0`. Its commit differs from 0d9da23 only
+in the README and the run records.
 It holds the RTL, bench and model, the constraints, flows and scripts of
 both levels, the sign-off configuration with the locked limits, the
 documents and the run records; layouts and views are rebuilt by
