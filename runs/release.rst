@@ -77,3 +77,28 @@ release runs above stand for it. It contains the RTL, bench and model,
 the constraints, flows and scripts of both levels, the sign-off
 configuration with the locked limits, the documents and the run records.
 Layouts and views are not committed; ``make signoff`` rebuilds them.
+
+4. make signoff on v1.0
+=======================
+
+``make signoff`` ran again in the same clone, brought to the ``v1.0``
+commit 2d84c38, at 6 threads. The stages whose inputs had not changed
+were kept; the top's ECO, now a stage of its own, ran again, and every
+sign-off run, check and view was made afresh. Every step passed:
+
+.. code-block:: text
+
+   === verdicts (commit 2d84c38, 6 threads)
+   lane-layout: PASS (0 min)
+   siso_lane: SIGNOFF PASS (4 min)
+   top-layout: PASS (31 min)
+   siso_cluster: SIGNOFF PASS (15 min)
+   scan-flush-lane: PASS (0 min)
+   scan-flush-top: PASS (5 min)
+   fourstate: PASS (0 min)
+   slvt-share: PASS (0 min)
+   partition-geometry: PASS (0 min)
+   spine-latency: PASS (0 min)
+   flat-timing-func: PASS (2 min)
+   flat-timing-shift: PASS (1 min)
+   handoff: PASS (4 min)

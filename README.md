@@ -88,9 +88,11 @@ in the README and the run records.
 It holds the RTL, bench and model, the constraints, flows and scripts of
 both levels, the sign-off configuration with the locked limits, the
 documents and the run records; layouts and views are rebuilt by
-`make signoff`. The cluster and the lane are signed off on these runs,
-but one `make signoff` has not yet passed every step in a single run at
-one commit (Open items).
+`make signoff`. `make signoff` then ran again on the `v1.0` commit
+(2d84c38) in the same clone, kept the stages whose inputs had not
+changed, ran the top's ECO and every sign-off run, check and view again,
+and passed every step: SIGNOFF PASS at `siso_lane` and `siso_cluster`
+and PASS for each own check (`runs/release.rst`, section 4).
 
 ## Using it
 
@@ -168,11 +170,10 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
 
 ## Open items
 
-- One `make signoff` has not yet passed every step in a single run at
-  one commit: the run at 562c345 failed `record` and flat timing in mode
-  shift, both fixed later and passed again on the same build (section
-  above). The next run of `make signoff` on a checkout of `v1.0` is to
-  show every step passing.
+- The `make signoff` run that passed every step at `v1.0` kept the
+  layout stages of the run at 562c345 in its build folder, since their
+  inputs had not changed; no single run has laid out both levels from an
+  empty folder and passed every step.
 - The top ECO reroutes only the nets it touches, but detailed routing
   still makes its first passes over the whole top, 25 minutes for six
   nets in run F.
