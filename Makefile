@@ -148,8 +148,25 @@ LANE_VIEW_WORK   = $(LANE_VIEWS)/work
 LANE_VIEW_RUN    = $(ORFS) CORNERS= RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl \
   LOG_DIR=$(LANE_VIEW_WORK)/logs LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_DIR=$(LANE_VIEW_WORK)
 
-.PHONY: lane-views
+# The views are written again only when the content of what they read
+# changes: the stage's database, constraints and parasitics, the level's
+# settings and the views' scripts. Their hash is kept beside them.
+LANE_VIEW_INPUTS = $(LANE_LEVEL_INPUTS) flow/scripts/lane_views.tcl flow/scripts/views_correct.tcl \
+                   $(wildcard $(foreach suffix,odb sdc spef,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).$(suffix)))
+LANE_VIEW_FILES  = $(addprefix $(LANE_VIEWS)/,siso_lane.lef siso_lane_slow.lib siso_lane_typical.lib siso_lane_fast.lib)
+
+.PHONY: lane-views lane-views-write
 lane-views: $(LANE_STAMPS)/cts.done
+	@sha=$$(echo $(LANE_VIEW_STAGE) | cat - $(LANE_VIEW_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(LANE_VIEWS)/inputs.sha 2>/dev/null)" = "$$sha" ] && ls $(LANE_VIEW_FILES) > /dev/null 2>&1; then \
+	  echo "lane views: inputs unchanged, views kept"; \
+	else \
+	  $(MAKE) --no-print-directory lane-views-write LANE_VIEW_SHA=$$sha; \
+	fi
+
+# The hash is written last, so that views left half made are made again.
+lane-views-write:
+	rm -f $(LANE_VIEWS)/inputs.sha
 	rm -rf $(LANE_VIEW_WORK)
 	mkdir -p $(LANE_VIEW_WORK)
 	$(LANE_VIEW_RUN) CORNER=WC LANE_VIEW_CORNER=slow    RUN_LOG_NAME_STEM=slow    run
@@ -157,6 +174,7 @@ lane-views: $(LANE_STAMPS)/cts.done
 	$(LANE_VIEW_RUN) CORNER=BC LANE_VIEW_CORNER=fast    RUN_LOG_NAME_STEM=fast    run
 	cd $(LANE_VIEW_WORK) && mv siso_lane.lef siso_lane_slow.lib siso_lane_typical.lib siso_lane_fast.lib ..
 	echo $(LANE_VIEW_STAGE) > $(LANE_VIEWS)/stage.txt
+	$(if $(LANE_VIEW_SHA),echo $(LANE_VIEW_SHA) > $(LANE_VIEWS)/inputs.sha)
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -56,6 +56,29 @@ def cell_libraries(corner, masters):
     return files
 
 
+_hashes = {}
+
+
+def content_hash(paths):
+    """sha256 over the content of the files, so that an earlier flat session
+    run on other netlists, parasitics or constraints under the same names is
+    refused."""
+    import hashlib
+    total = hashlib.sha256()
+    for path in paths:
+        if path not in _hashes:
+            digest = hashlib.sha256()
+            try:
+                with open(path, "rb") as handle:
+                    for block in iter(lambda: handle.read(1 << 22), b""):
+                        digest.update(block)
+            except OSError as error:
+                verdict.cannot_run(f"cannot read {path}: {error}")
+            _hashes[path] = digest.hexdigest()
+        total.update(f"{path} {_hashes[path]}\n".encode())
+    return total.hexdigest()
+
+
 def module_ports(netlist, module):
     """The port declarations of a module, as Verilog lines."""
     with open(netlist) as handle:
@@ -386,7 +409,11 @@ def main():
                 VIEWS_LIBERTY=" ".join(cell_libraries(corner, top_masters | block_masters)),
                 VIEWS_NETLISTS=f"{block_netlist} {top_netlist}", VIEWS_TOP_SPEF=flat_spef,
                 VIEWS_BLOCK_SPEF=os.path.join(arguments.block, "parasitics", f"{corner}.spef"),
-                VIEWS_RESULTS=os.path.join(flat_folder, "flat")))
+                VIEWS_RESULTS=os.path.join(flat_folder, "flat"),
+                VIEWS_INPUTS_SHA=content_hash([block_netlist, top_netlist,
+                                               os.path.join(arguments.top, "parasitics", f"{corner}.spef"),
+                                               os.path.join(arguments.block, "parasitics", f"{corner}.spef"),
+                                               arguments.sdc, os.path.join(CHECKS_DIR, "views_check.tcl")])))
             if arguments.flat_from:
                 flat.load()
             cluster = Session("cluster", corner, mode, os.path.join(folder, "cluster"), dict(

@@ -136,7 +136,7 @@ and the run that covers it.
 3. Faults found for release 1.1
 ===============================
 
-Work on the hand-off views, the bus plan and mode ``shift`` found four
+Work on the hand-off views, the bus plan and mode ``shift`` found five
 more faults. The table gives the case, the fix and the run that covers
 it.
 
@@ -158,7 +158,7 @@ it.
      - medium
      - The views written by ``write_timing_model`` leave the 5% derates out of every check arc and take the clock tree path from every clock sink, macros and gates included. The cluster's views were 20 to 60 ps optimistic at the inputs, and their minimum clock tree path lay above the maximum at every corner.
      - Each view is corrected in the session that writes it: check arcs timed again with the derates, each clock-to-output arc given with its late and early delay, and the clock tree path set to the arrival range of the port registers.
-     - ``make views-check`` at both levels (``runs/liberty_vs_flat.rst``). It still fails: the views are written with ideal input transitions, and at scan and test inputs they stay up to 37 ps optimistic.
+     - ``make views-check`` at both levels (Liberty views against flat port timing). It still fails: the views are written with ideal input transitions, and at scan and test inputs they stay up to 37 ps optimistic.
    * - P8
      - medium
      - The plan named the stations but did not place them. The placer spread each lane's pair and lane stations along the spine, and 59% of the inbound wire ran on M3, the access layer of every spine cell.
@@ -169,3 +169,8 @@ it.
      - The plan put the outbound pair station at the lane's pair row. The long wire back to the strip then falls on the hop into the alignment logic, about five levels deep.
      - The outbound pair station sits in the south strip, so the long outbound hop is a plain wire from the clip station.
      - The hop table of the bus plan, section 6.
+   * - P10
+     - medium
+     - The views were written with no transition at their pins, and their check arcs were single values. The top's tree reaches the lanes' clock pins at about 36 ps and a top buffer drives a lane's ``scan_in`` at 129 ps (SS), so the lane's first stages and its clock tree were faster in the view than in the layout: up to 37 ps optimistic at the scan inputs of both levels, and about 10 ps on the hold of the lanes' data inputs.
+     - Each check arc is a table over the clock pin's and the data pin's transition, each clock-to-output table gains the clock pin's transition as an axis, and the clock tree paths become tables over it, every point timed again in the writing session.
+     - ``make views-check`` at both levels (Liberty views against flat port timing, section 3.2).

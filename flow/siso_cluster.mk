@@ -205,16 +205,35 @@ CLUSTER_VIEW_WORK  = $(CLUSTER_VIEWS)/work
 CLUSTER_VIEW_RUN   = $(CLUSTER_ORFS) FLOW_VARIANT=eco CORNERS= RUN_SCRIPT=$(CLUSTER_ROOT)/flow/scripts/top_views.tcl \
   LOG_DIR=$(CLUSTER_VIEW_WORK)/logs TOP_VIEW_DIR=$(CLUSTER_VIEW_WORK)
 
-.PHONY: top-views
+# As the lane's, the views are written again only when the content of
+# what they read changes, the lanes' views included.
+CLUSTER_VIEW_INPUTS = $(CLUSTER_ROOT)/flow/siso_cluster/config.mk $(CLUSTER_ROOT)/flow/scripts/top_views.tcl \
+                      $(CLUSTER_ROOT)/flow/scripts/views_correct.tcl \
+                      $(foreach suffix,odb sdc spef,$(CLUSTER_ECO_RESULTS)/6_final.$(suffix)) \
+                      $(foreach view,slow typical fast,$(TOP_LANE_VIEWS)/siso_lane_$(view).lib)
+CLUSTER_VIEW_FILES  = $(addprefix $(CLUSTER_VIEWS)/,siso_cluster.lef siso_cluster_slow.lib siso_cluster_typical.lib siso_cluster_fast.lib)
+
+.PHONY: top-views top-views-write
 top-views: $(CLUSTER_ECO_RESULTS)/6_final.sdc
 	@test -f $(CLUSTER_ECO_RESULTS)/6_final.odb || { echo "no ECO layout in $(CLUSTER_ECO_RESULTS): make top-eco"; exit 1; }
 	@test -f $(TOP_LANE_VIEWS)/siso_lane_typical.lib || { echo "no typical lane view in $(TOP_LANE_VIEWS): make lane-views"; exit 1; }
+	@sha=$$(cat $(CLUSTER_VIEW_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(CLUSTER_VIEWS)/inputs.sha 2>/dev/null)" = "$$sha" ] && ls $(CLUSTER_VIEW_FILES) > /dev/null 2>&1; then \
+	  echo "cluster views: inputs unchanged, views kept"; \
+	else \
+	  $(MAKE) --no-print-directory top-views-write CLUSTER_VIEW_SHA=$$sha; \
+	fi
+
+# The hash is written last, so that views left half made are made again.
+top-views-write:
+	rm -f $(CLUSTER_VIEWS)/inputs.sha
 	rm -rf $(CLUSTER_VIEW_WORK)
 	mkdir -p $(CLUSTER_VIEW_WORK)
 	$(CLUSTER_VIEW_RUN) CORNER=WC TOP_VIEW_CORNER=slow    ADDITIONAL_LIBS=$(TOP_LANE_VIEWS)/siso_lane_slow.lib    RUN_LOG_NAME_STEM=slow    run
 	$(CLUSTER_VIEW_RUN) CORNER=TC TOP_VIEW_CORNER=typical ADDITIONAL_LIBS=$(TOP_LANE_VIEWS)/siso_lane_typical.lib RUN_LOG_NAME_STEM=typical run
 	$(CLUSTER_VIEW_RUN) CORNER=BC TOP_VIEW_CORNER=fast    ADDITIONAL_LIBS=$(TOP_LANE_VIEWS)/siso_lane_fast.lib    RUN_LOG_NAME_STEM=fast    run
 	cd $(CLUSTER_VIEW_WORK) && mv siso_cluster.lef siso_cluster_slow.lib siso_cluster_typical.lib siso_cluster_fast.lib ..
+	$(if $(CLUSTER_VIEW_SHA),echo $(CLUSTER_VIEW_SHA) > $(CLUSTER_VIEWS)/inputs.sha)
 
 .PHONY: top-check top-picture
 

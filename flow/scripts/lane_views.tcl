@@ -57,9 +57,20 @@ set_clock_latency -source 0 [all_clocks]
 set view_lib $view_dir/siso_lane_$corner.lib
 write_timing_model -library_name siso_lane_$corner $view_lib
 
+# The writer drops the parasitics of the port nets, so they are read again
+# before the correction times the ports.
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+
 # Both change only around shift, whose period leaves their paths ten
 # cycles, so their registers are left out of the clock range.
 set held_inputs {scan_en test_mode}
+# The abstraction's residual at the lane's pins, measured by the views
+# check (runs, Liberty views against flat port timing, section 3)
+set view_guard_ps 4.0
 source [file dirname [info script]]/views_correct.tcl
 
 if {$corner eq "slow"} {

@@ -49,9 +49,16 @@ set_propagated_clock [all_clocks]
 set view_lib $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $view_lib
 
+# The writer drops the parasitics of the port nets, so they are read again
+# before the correction times the ports.
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
 # Both change only around shift, whose period leaves their paths ten
 # cycles, so their registers are left out of the clock range.
 set held_inputs {scan_en test_mode}
+# The abstraction's residual at the cluster's pins, measured by the views
+# check (runs, Liberty views against flat port timing, section 3)
+set view_guard_ps 4.0
 source [file dirname [info script]]/views_correct.tcl
 
 if {$corner eq "slow"} {
