@@ -97,7 +97,8 @@ registers at the ports must lie within 50 ps of the mean.
 
 The first three rows of the table below come from the sign-off of run F
 with ECO. The last three come from the Liberty views of run G with ECO,
-written with the views of lane run r11. Times are in ps.
+written with the views of lane run r11 as built with those layouts, at
+an ideal transition at ``clk``. Times are in ps.
 
 =============================================  ===============  ===============  ===============
 Figure                                         SS               TT               FF
@@ -137,29 +138,23 @@ The chip's tree must reach ``clk`` one insertion delay ahead of the chip
 registers that drive and take the cluster's ports, so that they are
 clocked together with the port registers, as the budgets assume.
 
-The views were timed against flat timing of the layout at every corner
-in both modes (runs, Liberty views against flat port timing). They are
-still optimistic, because they are written with no transition at their
-pins. The table below gives the margin that the chip must add to the
-views' setup and hold at each port group, with the drivers and loads of
-section 1, from the views of run G written with the fix of that record.
-The margins hold in both modes. Views written before that fix put the
-tables of the bus outputs 34 ps late at SS and need 24 ps of hold
-margin at ``llr_data`` and ``scan_out`` instead.
+The check arcs of the views are tables over the transition at ``clk``
+(related pin) and at the data pin (constrained pin), from 5 to 50 ps and
+from 5 to 200 ps. The clock-to-output tables are over the transition at
+``clk`` and the load, and the clock tree paths over the transition at
+``clk``; the timer extrapolates beyond the last point. Each view carries
+a guard of 4 ps: its check arcs are 4 ps more demanding and its
+clock-to-output arcs 4 ps later for setup and earlier for hold than the
+layout's own timing.
 
-====================================  ===============  ===============
-Port group                            Setup (ps)       Hold (ps)
-====================================  ===============  ===============
-``scan_in``                           38               0
-``test_mode``                         26               0
-``scan_en``                           25               2
-``llr_data``                          13               0
-``llr_valid``                         7                0
-``scan_out``                          7                0
-``sym_valid``                         6                0
-``sym_i``, ``sym_q``, ``sym_cfg``     2                2
-``rst_n``                             2                2
-====================================  ===============  ===============
+The views were timed against flat timing of the layout at every corner
+in both modes (runs, Liberty views against flat port timing), with the
+drivers and loads of section 1. With the views of commit 79e912a,
+written from run G with its ECO and lane run r11, no port group of the
+cluster is optimistic, and the views are 2.1 to 9.4 ps pessimistic: the
+most at ``scan_in`` and ``test_mode`` (9.4 ps), and 2.1 to 4.8 ps at the
+other ports. The chip needs no margin of its own on the views. The
+check is part of ``make handoff``, so a view handed off has passed it.
 
 The chip can instead time the cluster flat, with the hand-off netlists
 and SPEF of section 6.
@@ -301,8 +296,7 @@ paths together at the shift period, because a constant 1 on either
 reaches the test pin of every clock gate and the timer then stops the
 clock behind the gate. Each port delay names its reference register inside the cluster, so
 they read with the cluster's netlist. A user of the Liberty view alone
-counts the port delays from the insertion delay of section 3 and adds
-the margins given there. The flow's SDC times mode ``func`` with the
+counts the port delays from the insertion delay of section 3. The flow's SDC times mode ``func`` with the
 multicycle paths from ``scan_en`` and ``test_mode`` of section 7 and no
 case analysis, and refers the port delays to the clock pin of an
 internal register, so it reads only with the netlist.
@@ -375,8 +369,9 @@ r11, each give SIGNOFF PASS, but release 1.1 has not been made. The
 items below remain open for integration.
 
 - No check has been run on two clusters placed edge to edge.
-- The Liberty views are optimistic by up to 38 ps at the scan and test
-  ports and 13 ps at the outputs, and need the margins of section 3.
+- The Liberty views pass the views check on run G and lane r11 with a
+  guard of 4 ps (section 3); the views of the release build must pass it
+  again.
 - A capture cycle of scan is not timed as a mode of its own (section 7).
 - Every figure that involves the SRAMs rests on their typical views
   (section 6).

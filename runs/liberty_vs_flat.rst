@@ -7,13 +7,15 @@
 Liberty views against flat port timing
 ==========================================
 
-The Liberty views of the cluster (top run G with its ECO) and of the lane
-(lane run r11) were timed against flat timing of the sign-off layouts,
-at SS, TT and FF in modes ``func`` and ``shift``, with ``make
+The Liberty views of the cluster and of the lane were timed against flat
+timing of the sign-off layouts of top run G with its second ECO and lane
+run r11, at SS, TT and FF in modes ``func`` and ``shift``, with ``make
 views-check``. The flat side reads both netlists and SPEFs from the
-sign-off folders of the two runs. The top's sign-off of run G ended with
-its slack item failed, which does not change the comparison, since both
-sides read the same layout.
+sign-off folders of the two runs. Three sets of views were compared: the
+views built with the layouts (commit 0e21642 for the lane, the ECO of
+run G for the cluster), trial views with transition tables alone, and
+the views of commit 79e912a, which add the port wires, the pin
+capacitance and the guard of section 3.
 
 1. Method
 =========
@@ -62,177 +64,184 @@ GCLK arc of every clock gate, and the check fails on that input:
 2. Results
 ==========
 
-Every session ran, and the built views fail the check at both levels:
+With the views of commit 79e912a, written from the layouts of lane r11
+and run G with its second ECO, every session ran and both levels pass:
 
 .. code-block:: text
 
    PASS clocks: every register clocked in 18 sessions (flat 15152, cluster 1, lanes 2080 clock pins)
-   FAIL cluster views: 3804 pin checks against flat, 1649 optimistic beyond 1.0 ps, 0 unchecked by the view, 0 missing, 880 pessimistic beyond 10.0 ps, ...
-   FAIL lane views: 6144 pin checks against flat, 3104 optimistic beyond 1.0 ps, 0 unchecked by the view, 0 missing, 586 pessimistic beyond 10.0 ps, ...
-   views-check: 1 passed, 2 failed
+   PASS cluster views: 3804 pin checks against flat, 0 optimistic beyond 1.0 ps, 0 unchecked by the view, 0 missing,
+        0 pessimistic beyond 10.0 ps, 0 timed by the view only; view minus flat from -9.4 ps (shift TT hold test_mode)
+        to -2.1 ps (func SS hold llr_data[130])
+   PASS lane views: 6144 pin checks against flat, 0 optimistic beyond 1.0 ps, 0 unchecked by the view, 0 missing,
+        0 pessimistic beyond 10.0 ps, 0 timed by the view only; view minus flat from -8.1 ps (func FF hold
+        g_lane[1].u_lane/scan_out[0]) to -0.4 ps (shift SS setup g_lane[3].u_lane/test_mode)
 
-The trial views of section 3 fail too, with 1,649 optimistic and 24
-pessimistic pin checks at the cluster and 3,076 and 702 at the lanes.
+The same check on the views as ``write_timing_model`` left them
+(``make views-check-bad``, mode ``func`` at SS and FF) fails, as it must:
+1,264 of 1,264 cluster pin checks optimistic, up to +41.8 ps (``rst_n``,
+setup at SS), and 1,827 of 2,016 lane pin checks, up to +68.7 ps
+(``scan_out``, setup at SS).
 
-The tables below give the most optimistic difference of each port group
-in ps, for the views as write_timing_model left them, as built by
-``make lane-views`` and ``make top-views``, and as written in trial with
-the fix of section 3, in that order. A negative figure means that every
-pin of the group is pessimistic. The differences of mode ``func`` equal
-those of mode ``shift`` for every group that both modes time, so each
-figure stands for both. ``scan_en`` and ``test_mode`` are held by case
+The table below gives, for each port group, the largest difference of
+view minus flat over both modes, the three corners and setup and hold,
+with where it lies, and then the smallest. A positive figure is
+optimistic. It was made with ``checks/views_table.py`` from the three
+reports. The first column compares the built views with flat sessions
+that had been run before the second ECO of run G, which changed ten
+cells of the row-3 clip stations; the check did not then compare the
+content of the flat sessions' inputs, and took them as current (section
+4). The other two columns come from flat sessions of the final layout.
+
+=======  =============  ========================  ======================  ======================
+Level    Port group     Built (G, r11)            Transition tables       Commit 79e912a
+=======  =============  ========================  ======================  ======================
+cluster  ``llr_data``   +12.5 (setup SS) / -8.8   +6.1 (setup SS) / -4.6  -2.1 (hold SS) / -4.5
+cluster  ``llr_valid``  +7.0 (setup SS) / -4.9    +0.9 (hold SS) / -0.2   -2.1 (hold SS) / -4.5
+cluster  ``rst_n``      +1.7 (hold SS) / +0.4     +1.6 (setup SS) / +0.2  -2.4 (setup SS) / -3.8
+cluster  ``scan_en``    +24.2 (setup FF) / +0.3   +3.9 (setup SS) / +0.2  -3.7 (hold TT) / -4.8
+cluster  ``scan_in``    +37.4 (setup SS) / -40.4  +4.9 (setup SS) / -1.4  -3.1 (setup SS) / -9.4
+cluster  ``scan_out``   +6.8 (setup SS) / -4.7    +1.3 (hold SS) / -0.1   -2.1 (hold SS) / -4.5
+cluster  ``sym_cfg``    +1.9 (setup SS) / +0.1    +1.3 (setup SS) / +0.3  -2.7 (setup SS) / -3.7
+cluster  ``sym_i``      +2.0 (setup SS) / +0.1    +1.6 (setup SS) / +0.1  -2.4 (setup SS) / -3.9
+cluster  ``sym_q``      +1.9 (hold SS) / +0.2     +1.6 (setup SS) / +0.1  -2.4 (setup SS) / -3.9
+cluster  ``sym_valid``  +5.5 (setup SS) / -1.3    +1.3 (hold SS) / -0.4   -2.7 (hold SS) / -4.4
+cluster  ``test_mode``  +26.0 (setup SS) / -11.9  +4.7 (setup SS) / -1.4  -3.3 (setup SS) / -9.4
+lane     ``in_erase``   +10.6 (hold SS) / -6.6    +3.4 (hold SS) / +0.4   -0.6 (hold SS) / -3.6
+lane     ``in_i``       +11.1 (hold SS) / -7.1    +3.3 (hold SS) / +0.4   -0.7 (hold SS) / -3.6
+lane     ``in_level``   +10.7 (hold SS) / -6.8    +3.0 (hold SS) / +0.5   -1.0 (hold SS) / -3.5
+lane     ``in_q``       +10.5 (hold SS) / -6.6    +3.0 (hold SS) / +0.4   -1.0 (hold SS) / -3.6
+lane     ``in_valid``   +10.2 (hold SS) / -6.3    +3.0 (hold SS) / +0.5   -1.0 (hold SS) / -3.5
+lane     ``out_llr``    +16.6 (hold SS) / -22.5   +5.4 (setup SS) / -2.7  -1.2 (hold SS) / -4.6
+lane     ``out_valid``  +25.4 (setup SS) / -18.4  +1.6 (setup SS) / +0.5  -1.8 (hold SS) / -4.3
+lane     ``rst_n``      +10.9 (hold SS) / -6.9    +2.9 (hold SS) / +0.5   -1.1 (hold SS) / -3.5
+lane     ``scan_en``    +23.4 (setup FF) / -13.4  +3.2 (setup SS) / -1.1  -0.8 (setup SS) / -5.1
+lane     ``scan_in``    +36.2 (setup SS) / -41.9  +3.4 (setup SS) / -1.5  -0.6 (setup SS) / -8.1
+lane     ``scan_out``   +17.9 (hold SS) / -22.9   +3.2 (hold SS) / -0.6   -2.1 (hold SS) / -8.1
+lane     ``test_mode``  +26.4 (setup SS) / -18.7  +3.6 (setup SS) / -1.9  -0.4 (setup SS) / -5.9
+=======  =============  ========================  ======================  ======================
+
+The lane's ``scan_out`` drives the next lane's ``scan_in``, so the two
+rows share their paths. ``scan_en`` and ``test_mode`` are held by case
 analysis in ``func`` and are timed in ``shift`` only.
 
-The table below gives the cluster's ports.
+3. Causes and fixes
+===================
 
-=============  ======================  =====================  ====================  ====================  =====================  ====================
-Port group     Setup SS                Setup FF               Hold SS               Hold FF               Setup TT               Hold TT
-=============  ======================  =====================  ====================  ====================  =====================  ====================
-``llr_data``   +10.5 / -23.2 / +12.5   +6.2 / -7.1 / +8.1     +18.7 / +23.0 / -4.4  +11.0 / +11.1 / -1.9  +7.5 / -12.9 / +9.4    +13.7 / +15.2 / -3.0
-``llr_valid``  +7.0 / +7.0 / +7.0      +3.1 / +3.2 / +3.2     +17.5 / -4.9 / -4.9   +10.0 / -2.3 / -2.3   +4.6 / +4.7 / +4.7     +12.7 / -3.4 / -3.4
-``rst_n``      +41.8 / +1.3 / +1.3     +21.8 / +0.6 / +0.6    +40.4 / +1.7 / +1.7   +21.7 / +0.4 / +0.4   +29.0 / +0.7 / +0.7    +29.1 / +1.0 / +1.0
-``scan_en``    +107.1 / +19.1 / +19.1  +81.8 / +24.2 / +24.2  +40.0 / +1.6 / +1.6   +21.2 / +0.3 / +0.3   +91.6 / +22.6 / +22.6  +28.2 / +0.9 / +0.9
-``scan_in``    +57.2 / +37.4 / +37.4   +39.7 / +27.2 / +27.2  +2.0 / -17.9 / -17.9  +5.6 / -6.8 / -6.8    +47.3 / +32.1 / +32.1  +3.8 / -11.3 / -11.3
-``scan_out``   +6.8 / -29.1 / +6.8     +3.0 / -12.3 / +3.0    +19.4 / +23.5 / -4.5  +12.1 / +11.3 / -2.0  +4.5 / -18.0 / +4.5    +15.0 / +15.5 / -3.0
-``sym_cfg``    +39.0 / +1.9 / +1.9     +20.6 / +0.8 / +0.8    +38.7 / +1.0 / +1.0   +20.4 / +0.1 / +0.1   +27.1 / +1.2 / +1.2    +27.2 / +0.6 / +0.6
-``sym_i``      +40.1 / +2.0 / +2.0     +21.1 / +0.9 / +0.9    +39.8 / +1.9 / +1.9   +21.5 / +0.4 / +0.4   +28.0 / +1.3 / +1.3    +28.7 / +1.0 / +1.0
-``sym_q``      +39.9 / +1.9 / +1.9     +21.0 / +0.8 / +0.8    +39.5 / +1.9 / +1.9   +21.4 / +0.4 / +0.4   +27.8 / +1.2 / +1.2    +28.6 / +1.0 / +1.0
-``sym_valid``  +40.8 / +5.5 / +5.5     +20.8 / +1.4 / +1.4    +35.2 / -1.3 / -1.3   +19.5 / -0.3 / -0.3   +27.9 / +2.6 / +2.6    +25.2 / -0.7 / -0.7
-``test_mode``  +58.4 / +26.0 / +26.0   +42.0 / +19.4 / +19.4  +7.3 / -11.9 / -11.9  +4.9 / -7.6 / -7.6    +51.2 / +24.5 / +24.5  +5.0 / -10.0 / -10.0
-=============  ======================  =====================  ====================  ====================  =====================  ====================
-
-The table below gives the lanes' pins, over all eight instances. A lane's
-``scan_out`` drives the next lane's ``scan_in``, so the two rows share
-their paths.
-
-=============  =====================  =====================  =====================  ===================  =====================  ====================
-Port group     Setup SS               Setup FF               Hold SS                Hold FF              Setup TT               Hold TT
-=============  =====================  =====================  =====================  ===================  =====================  ====================
-``in_erase``   +23.8 / -0.4 / -0.4    +11.0 / -1.3 / -1.3    +32.1 / +10.6 / +10.6  +18.5 / +7.0 / +7.0  +15.2 / -1.3 / -1.3    +23.7 / +8.6 / +8.6
-``in_i``       +23.7 / -0.4 / -0.4    +11.0 / -1.2 / -1.2    +32.5 / +11.1 / +11.1  +18.6 / +7.1 / +7.1  +15.3 / -1.2 / -1.2    +23.9 / +8.8 / +8.8
-``in_level``   +18.8 / -5.3 / -5.3    +9.2 / -3.0 / -3.0     +32.1 / +10.7 / +10.7  +18.4 / +7.0 / +7.0  +12.6 / -3.9 / -3.9    +23.6 / +8.6 / +8.6
-``in_q``       +19.2 / -5.2 / -5.2    +9.5 / -2.8 / -2.8     +32.0 / +10.5 / +10.5  +18.4 / +6.9 / +6.9  +12.9 / -3.7 / -3.7    +23.5 / +8.5 / +8.5
-``in_valid``   +20.4 / -5.6 / -5.6    +9.9 / -3.2 / -3.2     +33.2 / +10.2 / +10.2  +19.0 / +6.8 / +6.8  +13.6 / -4.1 / -4.1    +24.4 / +8.2 / +8.2
-``out_llr``    +18.1 / -11.3 / +19.3  +11.1 / -2.7 / +12.2   +5.2 / +16.6 / -9.9    +2.4 / +7.4 / -5.2   +13.5 / -5.4 / +14.6   +3.1 / +10.5 / -7.1
-``out_valid``  +15.5 / +15.5 / +15.5  +8.7 / +8.7 / +8.7     +2.7 / -9.8 / -9.8     +1.5 / -5.3 / -5.3   +11.3 / +11.3 / +11.3  +2.1 / -7.0 / -7.0
-``rst_n``      +21.6 / -5.8 / -5.8    +11.2 / -2.6 / -2.6    +33.3 / +10.9 / +10.9  +18.9 / +7.1 / +7.1  +14.4 / -4.2 / -4.2    +24.4 / +8.7 / +8.7
-``scan_en``    +80.5 / +21.2 / +21.2  +55.5 / +23.4 / +23.4  +16.6 / -6.1 / -6.1    +2.7 / -9.3 / -9.3   +63.1 / +21.8 / +21.8  +8.1 / -7.7 / -7.7
-``scan_in``    +68.7 / +36.2 / +43.4  +40.3 / +26.5 / +27.6  +31.4 / +17.6 / -15.6  +18.1 / +7.8 / -6.3  +51.6 / +31.3 / +34.3  +22.9 / +10.9 / -9.9
-``scan_out``   +68.7 / +13.8 / +43.4  +40.3 / +12.8 / +27.6  +31.4 / +17.9 / -9.7   +18.1 / +8.1 / -4.7  +51.6 / +14.0 / +34.3  +22.9 / +11.3 / -6.7
-``test_mode``  +35.6 / +26.4 / +26.4  +24.2 / +19.1 / +19.1  +16.3 / +3.4 / +3.4    +9.2 / +1.9 / +1.9   +30.0 / +23.5 / +23.5  +12.1 / +2.8 / +2.8
-=============  =====================  =====================  =====================  ===================  =====================  ====================
-
-The derates in the check arcs took the cluster's data inputs from about
-+40 ps at SS to within +2.0 ps, and the lanes' inputs from about +33 ps
-to within +11 ps. The views are still optimistic at both levels, most at
-the scan and test pins.
-
-3. Cause and fix
-================
+All fixes are in ``flow/scripts/views_correct.tcl``, which both levels'
+view scripts source right after ``write_timing_model``, and in the two
+view scripts.
 
 3.1 Loads of bus outputs
 ------------------------
 
 The correction moves each clock-to-output table to the delay timed at
-the SDC's port load. It read that load from the ``set_load`` lines of
-the view's SDC with a pattern that stopped at the first closing bracket,
-so every bus bit (``llr_data[0]``, ``out_llr[0]``, ``scan_out[0]``) got
-0 fF, and its table was moved so that the timed delay fell at 0 fF
-instead of at 10 fF. For ``llr_data[0]`` at SS, the delay timed at
-10 fF is 742.0 ps, and the built view gives 776.0 ps there, 34.0 ps late.
-The late table made the setup at the bus outputs pessimistic by up to
-30 ps and, because the early table moved too, the hold optimistic by up
-to 23 ps at the cluster and 17 ps at the lanes. Scalar outputs such as
-``llr_valid`` were read correctly.
-
-The pattern in ``flow/scripts/views_correct.tcl`` now reads a braced
-port name, and the correction stops if an output has no load. Trial
-views were written with it into ``build/views_check/trial``, and for
-``out_llr[0]`` at SS the writer's table at 10 fF (424.81 ps) now meets
-the timed delay (424.81 ps) within 0.01 ps. The third figure of each
-cell above comes from these views. Every other corrected arc of the
-trial views is the same as in the built ones.
+the SDC's port load. It once read that load with a pattern that stopped
+at the first closing bracket, so every bus bit (``llr_data[0]``,
+``out_llr[0]``, ``scan_out[0]``) got 0 fF. The pattern now reads a
+braced port name, and the correction stops if an output has no load
+(commit d808b61). The built views of run G predate the fix.
 
 3.2 Transitions at the pins
 ---------------------------
 
-Both views are written with no transition at their inputs and at
-``clk``, since driving cells are left out of the writing session. At the
-level above, every pin has a real transition, so the view's first
-stages are faster than in the layout. The lane's ``scan_in[0]`` in
-lane 0 at SS shows it. Flat, the path from the lane's pin to the first
-scan flop takes 305.1 ps, through hold buffers that are slow on the
-transition of the top's ``BUFx2`` and wire:
+The views were written with no transition at their inputs and at
+``clk``, and their check arcs were single values. At the level above,
+every pin has a real transition: the top's tree reaches the lanes' clock
+pins at about 36 ps at SS, and in lane 0 a top ``BUFx2`` drives the
+lane's ``scan_in[3]`` through 16.6 fF of wire at 129 ps, into a hold
+buffer that is slow on that transition:
 
 .. code-block:: text
 
-     54.5 1059.1 v input7/Y (BUFx2_ASAP7_75t_R)
-    164.9 1223.9 v g_lane[0].u_lane/hold3048/Y (HB4xp67_ASAP7_75t_R)
-     40.2 1264.1 v g_lane[0].u_lane/scan_in_buffer_0/Y (BUFx2_ASAP7_75t_R)
-    124.8 1388.9 v g_lane[0].u_lane/hold3049/Y (HB4xp67_ASAP7_75t_R)
+      57.6 1062.2 v input10/Y (BUFx2_ASAP7_75t_R)
+     144.2 1234.5 v g_lane[0].u_lane/hold3046/Y (HB4xp67_ASAP7_75t_R)
+      39.6 1274.2 v g_lane[0].u_lane/scan_in_buffer_3/Y (BUFx2_ASAP7_75t_R)
+     120.0 1394.7 v g_lane[0].u_lane/hold3047/Y (HB4xp67_ASAP7_75t_R)
 
-The view's setup arc counts 264.8 ps for the same data path, 40.3 ps
-less, and 240.5 ps for the capture clock from the lane's ``clk``, where
-flat has about 250 ps. The view is 31.2 ps optimistic there (143.6 ps
-against 112.4 ps). The same cause is the likely one for the optimism at
-``scan_en`` and ``test_mode``, which fan out through long buffer trees,
-at the outputs of both levels, whose launch clock starts from an ideal
-edge, and for the hold optimism of up to 11 ps at the lanes' inputs,
-whose capture clock is later in flat. These were not traced pin by pin.
+Each check arc is now a table over the clock pin's transition (5, 20 and
+50 ps, related pin) and the data pin's (5, 20, 50, 100 and 200 ps,
+constrained pin). Each clock-to-output table gains the clock pin's
+transition as its first axis, and each clock tree path becomes a table
+over it. Every point is timed again in the writing session with that
+transition set at the ports and the derates in place. The sweep takes
+the 50 worst ends of each input at each point; at the writer's ideal
+transitions it is first held to the timing of every end, and the script
+stops if the two differ by more than 0.05 ps. The rise setup of the
+lane's ``scan_in[3]`` at SS, with 5 ps at the clock pin, now reads
+3.6 ps at 5 ps of data transition and 75.5 ps at 200 ps (guard of
+section 3.4 included), where it was one value.
 
-This is not fixed. The views should be written with the transition that
-the level above gives at each pin, late at the most and early at none,
-or with check tables indexed by the pin's transition. Until then the
-chip must time the cluster's scan and test ports and its outputs with
-the margins of section 4, or flat.
+3.3 Port wires
+--------------
 
-4. Margins and what was not done
+``write_timing_model`` drops the parasitics of the port nets. In the
+cluster's writing session at SS, the path to ``llr_data[95]`` ended at
+748.8 ps (nominal) before the writer ran, through 14.24 fF and 14.9 ps
+of wire, and at 729.0 ps after it, with the wire gone. Every corrected
+arc had been timed after the writer, so the views lacked the wire of
+each port net. Both view scripts now read the parasitics again after the
+writer. The writer also gives each output pin the capacitance of the
+wire inside the view (4.24 fF at ``llr_data[95]``), which the timer adds
+to the external load when it reads the table, so each clock-to-output
+table is now matched at the SDC's load plus that capacitance. The
+writer's own values, timed without the port wires, are kept beside the
+new ones in each view's corrections file but are no longer held to them.
+
+3.4 Guard
+---------
+
+With sections 3.1 to 3.3, the lane's views were still up to 3.6 ps
+optimistic (hold of ``scan_out`` at SS), the data inputs about 3 ps on
+hold and 1.3 ps on setup at SS. Where both setup and hold of one pin are
+optimistic the cause is not a shift in time: the view's input pin is
+one lumped capacitance (1.03 fF for ``in_erase`` with the top's wire,
+where the top's inverter drives 0.75 fF in flat timing and arrives
+1.7 ps earlier), and the tables are read between their points. These
+were not traced further. Each view therefore carries a guard of 4 ps:
+every check arc is 4 ps more demanding, and every clock-to-output arc
+4 ps later for setup and earlier for hold. The figures of section 2 show
+what is left with it: no pin optimistic, and none more than 9.4 ps
+pessimistic.
+
+4. What was run and what was not
 ================================
 
-With the fix of section 3.1, the largest optimism left is +37.4 ps at
-the cluster's ``scan_in`` (setup), +26.0 ps at ``test_mode`` and
-+24.2 ps at ``scan_en`` (setup, mode ``shift``), +12.5 ps at
-``llr_data`` and +7.0 ps at ``llr_valid`` (setup), and +5.5 ps at
-``sym_valid``, +2.0 ps at the symbol bus and +1.3 ps at ``rst_n``. The
-cluster's hold is optimistic by at most +1.9 ps. At the lanes it is
-+43.4 ps at ``scan_in`` and ``scan_out``, +26.4 ps at ``test_mode``,
-+23.4 ps at ``scan_en``, +19.3 ps at ``out_llr`` and +15.5 ps at
-``out_valid`` (setup), and +11.1 ps on the hold of the data inputs.
-
-The commands were these, all in the repository:
+The views of the third column were written with the scripts of commit
+79e912a from the databases of lane r11 and of run G's second ECO into
+trial folders, the lane's by ``make lane-views`` and the cluster's by
+``make top-views`` with the trial lane views, one session a corner at 4
+threads. The lane views are byte for byte those that ``make lane-views``
+then wrote into the build at 8 threads. The commands:
 
 ::
 
-    make views-check
-    make views-check-bad VIEWS_FLAT_FROM=build/views_check/views
-    python3 checks/views_check.py --top build/signoff/siso_cluster --block build/signoff/siso_lane \
-        --sdc constraints/siso_cluster.sdc --cluster-views build/siso_cluster/views/work/uncorrected \
-        --lane-views build/siso_lane/views/work/uncorrected --work build/views_check/uncorrected_all \
-        --flat-from build/views_check/views
-    make top-views CLUSTER_VIEWS=build/views_check/trial/cluster TOP_LANE_VIEWS=build/views_check/trial/lane
-    make views-check VIEWS_FLAT_FROM=build/views_check/views CLUSTER_VIEWS=build/views_check/trial/cluster \
-        LANE_VIEWS=build/views_check/trial/lane VIEWS_BUILD=build/views_check/trial_check
+    make lane-views LANE_VIEWS=TRIAL/lane_views4 NUM_CORES=4
+    make top-views TOP_LANE_VIEWS=TRIAL/lane_views4 CLUSTER_VIEWS=TRIAL/cluster_views5 NUM_CORES=4
+    make views-check VIEWS_FLAT_FROM=TRIAL/check3/views VIEWS_BUILD=TRIAL/check5 \
+        VIEWS_CLUSTER_DIR=TRIAL/cluster_views5 VIEWS_LANE_DIR=TRIAL/lane_views4
+    make views-check-bad VIEWS_FLAT_FROM=TRIAL/check3/views VIEWS_BUILD=TRIAL/checkbad \
+        VIEWS_CLUSTER_DIR=TRIAL/cluster_views5 VIEWS_LANE_DIR=TRIAL/lane_views4 VIEWS_JOBS=2
 
-The trial lane views came from the flow's ``run`` target with
-``flow/scripts/lane_views.tcl`` and ``LANE_VIEW_DIR`` in
-``build/views_check/trial/lane/work``, one session a corner, as ``make
-lane-views`` runs it. The flat sessions of the first run were taken by
-the later ones. ``make views-check-bad`` failed on the uncorrected views
-for optimistic arcs at both levels, as it should (+57.2 ps at the
-cluster's ``scan_in`` and +68.7 ps at the lanes' scan pins, at SS).
+The flat sessions were run once, on the final layouts, by a views check
+with no earlier sessions, and taken by the later checks. ``make
+views-check`` now hashes the content of every flat session's netlists,
+SPEFs, constraints and script and refuses an earlier session whose hash
+differs. It was seen failing on the flat sessions made before run G's
+second ECO: ``FAIL run: func SS flat: earlier results in ... differ in
+VIEWS_INPUTS_SHA``.
 
 The items below were not done or not checked.
 
-- The transitions of section 3.2 are not fixed, so ``make views-check``
-  fails on the built views and on the trial views.
-- The fix of section 3.1 is in the script only. The lane's and the
-  cluster's views must be written again with ``make lane-views`` and
-  ``make top-views`` for the hand-off, and checked again.
-- The trial cluster views read the trial lane views, while the top's
-  layout was made with the lane views of r11. The two differ only in the
-  lanes' bus output tables.
-- The clock tree path arcs are not read when clocks are propagated, so
-  no session checked them. Timing the cluster with an ideal clock was
+- The guard of section 3.4 rests on this one pair of layouts. A new
+  layout is checked by ``make views-check``, which ``make signoff`` and
+  ``make handoff`` run.
+- The residual of section 3.4 was not traced pin by pin, and the
+  lumped input capacitance was not replaced.
+- The clock tree path tables are not read when clocks are propagated,
+  so no session checked them. Timing the cluster with an ideal clock was
   not tried.
+- The trial cluster views read the new lane views, while run G's layout
+  was made with the lane views of r11.
 - The SPEF of each level is the same file at SS, TT and FF, so the
   corners differ in their cells only.

@@ -17,9 +17,11 @@ lane of run r11, whose layout is that of run r10 (`make pictures`).
 
 **Release 1.0 (commit 2d84c38) is the signed-off release.** The work
 for release 1.1 gives SIGNOFF PASS at the lane (run r11) and at the top
-(run G with its second ECO, in a full sign-off run after the synthesized netlist was restored to the build), and every own check passes on
-those layouts except the views check, which fails. Release 1.1 has not
-been made: its release run from an empty build folder has not been run
+(run G with its second ECO, in a full sign-off run after the synthesized
+netlist was restored to the build), and every own check passes on those
+layouts. The views check passes with the views of commit 79e912a, which
+were written from those layouts after them. Release 1.1 has not been
+made: its release run from an empty build folder has not been run
 (releases and open items below).
 
 ## Targets and results
@@ -37,14 +39,14 @@ of both levels are recorded in `runs/signoff.csv`.
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane r11 so, 36c0ed9 |
 | Lane setup at SS and hold at FF, extracted, both modes | 0 ps | +11.9 ps, +12.1 ps | lane r11 so, 36c0ed9 |
 | Lane static IR drop | at most 0.8% | 0.64% VDD, 0.57% VSS | lane r11 so, 36c0ed9 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in a full run after the synthesized netlist was restored to the build (`runs/top_G.rst`, section 3) | run G ECO 2 so, 66b642a |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in a full run after the synthesized netlist was restored to the build (runs, Top run G, section 3) | run G ECO 2 so, 66b642a |
 | Top setup at SS and hold at FF, extracted, both modes | 0 ps | +31.5 ps, +14.7 ps | run G ECO 2 so, 66b642a |
 | Top static IR drop | at most 2.2% | 0.85% VDD, 0.96% VSS | run G ECO 2 so, 66b642a |
 | Top clock-pin slew at TT, port skew | slew at most 60 ps, port skew at most 50 ps | 29.3 ps, 15.2 ps | run G ECO 2 so, 66b642a |
 | Top DRC (ASAP7: no class beyond a stock block's), LVS, routing | none | 0 markers in the 148 windows drawn, LVS and routing pass | run G ECO 2 so, 66b642a |
 | Flat timing across both levels, mode func | 0 ps | +11.9 ps setup at SS, +12.1 ps hold at FF, every register clocked; ports counted from the spine's registers as in sign-off (565.8 ps at SS): +110.6 ps in and +256.4 ps out at SS, +26.1 and +52.4 ps hold at FF; counted from every register (578.0 ps): +92.4 and +274.6 ps, +46.8 and +31.7 ps | `make flat-timing` on run G ECO 2 and lane r11, 66b642a |
 | Flat timing across both levels, mode shift | 0 ps | +3,287.0 ps setup at SS, +12.1 ps hold at FF, every register clocked | `make flat-timing-shift` on run G ECO 2 and lane r11, 66b642a |
-| Liberty views against flat timing | no port group optimistic, at most about 10 ps pessimistic | FAIL: 1,649 of 3,804 cluster and 3,104 of 6,144 lane pin checks more than 1 ps optimistic, at most +37.4 ps (cluster `scan_in`, setup at SS) and +36.2 ps (lane `scan_in`); data inputs within 2 ps | `make views-check` on run G ECO 2 and lane r11 |
+| Liberty views against flat timing | no port group optimistic, at most about 10 ps pessimistic | PASS at both levels: 0 of 3,804 cluster and 0 of 6,144 lane pin checks optimistic; view minus flat -9.4 to -2.1 ps at the cluster, -8.1 to -0.4 ps at the lanes (views with transition tables, port wires and a 4 ps guard) | `make views-check` on views written at 79e912a from run G ECO 2 and lane r11 (runs, Liberty views against flat port timing) |
 | Stations where the bus plan puts them | every station in its box | S3, S4 and O1 of every lane beside its pins, O2 in the strip; hop table in the bus plan, section 6 | `make bus-report` on run G ECO 2 |
 | Throughput | 1 symbol per cycle per lane | 1.0 | bench workload, every so run |
 | Lane size | about 24,000 cells, ceiling 48,000 | 19,340 after synthesis | lane r11 so |
@@ -70,8 +72,8 @@ by its commit.
 
 | Release | Commit | Tag | Record |
 |---|---|---|---|
-| 1.0 | 2d84c38 | `v1.0` | `runs/release.rst`, sections 1 to 4 |
-| 1.1 | not yet made | | `runs/release.rst`, section 5 |
+| 1.0 | 2d84c38 | `v1.0` | runs, Clean rebuilds and release runs of each version, sections 1 to 4 |
+| 1.1 | not yet made | | runs, Clean rebuilds and release runs of each version, section 5 |
 
 **Release 1.0** (commit 2d84c38) was signed off on a clean rebuild: `make
 signoff` from a clean clone of commit 562c345 at 6 threads (run C) rebuilt
@@ -87,8 +89,11 @@ and the lane's layout are unchanged.
 
 - The Liberty views of both levels carry the derates in their check arcs,
   give each clock-to-output arc with its late and early delay, and give
-  the clock tree path as the arrival range of the port registers.
-  `make views-check` compares them with flat timing at both levels.
+  the clock tree path as the arrival range of the port registers. Their
+  check arcs are tables over the clock and data pin transitions, they
+  hold the wires of the port nets, which the writer drops, and they
+  carry a guard of 4 ps (design review, P7 and P10). `make views-check`
+  compares them with flat timing at both levels.
 - The sign-off constraints of mode `shift` leave `scan_en` and `test_mode`
   free, so that every register behind a clock gate is clocked in that
   mode (design review, P6).
@@ -106,8 +111,7 @@ and the lane's layout are unchanged.
 
 **Release 1.1** is not made yet. Its release run, one `make signoff` from
 an empty build folder on the release commit followed by `signoff run
---release` at both levels, has not been run, and the views check still
-fails (open items). The figures above come from lane run r11 and top run
+--release` at both levels, has not been run (open items). The figures above come from lane run r11 and top run
 G, which were laid out from an empty build folder by separate stage
 targets, each named with its commit.
 
@@ -204,22 +208,17 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
 - The top ECO cannot limit detailed routing to the nets it touches.
   OpenROAD's `detailed_route` takes no net list and no region, so every
   iteration visits the whole die; run G's first ECO took 49 min 35 s for
-  four nets (`runs/top_G.rst`, section 4).
-- The Liberty views of both levels fail `make views-check`
-  (`runs/liberty_vs_flat.rst`). They are written with ideal transitions at
-  their inputs and clock, and their check arcs are single values, so a
-  real driver adds delay inside the view that the view leaves out; the
-  scan and test inputs are up to 37 ps optimistic, and the data inputs
-  within 2 ps. The correction also read each bus output's load as 0 fF,
-  which moved the clock-to-output tables of `llr_data`, `out_llr` and
-  `scan_out` to 0 fF; the fix is committed after run G, whose views
-  predate it. `make views-check-bad` no longer tells the views without
-  derates from these, since both fail. The integration notes, section 3,
-  give the margin to add per port group.
+  four nets (runs, Top run G, section 4).
+- The Liberty views pass `make views-check` with a guard of 4 ps, which
+  covers what the abstraction leaves out (the input pin as one lumped
+  capacitance, tables read between their points): without it the lane's
+  views were up to 3.6 ps optimistic. The guard rests on one pair of
+  layouts (run G, lane r11), and the views check judges each new one
+  (runs, Liberty views against flat port timing, section 3.4).
 - A second `make signoff` in a built folder has not been timed. Rerunning
   `make lane-final lane-views top-final top-eco` on the build of lane r11
   and run G rewrote the lane's views and ran no layout stage
-  (`runs/release.rst`, section 5).
+  (runs, Clean rebuilds and release runs of each version, section 5).
 - `make checks` without database arguments takes each level's newest
   stage database by file date. After a stage has rerun with the same
   results, its database is newer than the later ones, and the checks
@@ -227,7 +226,7 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
   databases and is not affected.
 - The sign-off's DRC deck judges a sample of 10 um windows: 60 of the
   lane's 72 in seven draws, and 148 of the top's 738 in one
-  (`runs/release.rst`, section 5).
+  (runs, Clean rebuilds and release runs of each version, section 5).
 - Own checks leave out: timing in the spine-latency simulation (cycle
   counts only); in the bus report, scan and test nets shared by lanes are
   counted in each lane, a hop's wire length includes the whole of every
