@@ -158,7 +158,7 @@ it.
      - medium
      - The views written by ``write_timing_model`` leave the 5% derates out of every check arc and take the clock tree path from every clock sink, macros and gates included. The cluster's views were 20 to 60 ps optimistic at the inputs, and their minimum clock tree path lay above the maximum at every corner.
      - Each view is corrected in the session that writes it: check arcs timed again with the derates, each clock-to-output arc given with its late and early delay, and the clock tree path set to the arrival range of the port registers.
-     - ``make views-check`` at both levels (Liberty views against flat port timing). It still fails: the views are written with ideal input transitions, and at scan and test inputs they stay up to 37 ps optimistic.
+     - ``make views-check`` at both levels (Liberty views against flat port timing), with the fix of P10.
    * - P8
      - medium
      - The plan named the stations but did not place them. The placer spread each lane's pair and lane stations along the spine, and 59% of the inbound wire ran on M3, the access layer of every spine cell.
