@@ -180,3 +180,19 @@ all             252     60 of 72      0
 The top's DRC was not run with further seeds. The check took 29 minutes
 for its 148 windows in the sign-off of run G's first ECO, and the time
 went to the second ECO of run G. The top's sign-off runs have each judged one draw of 148 windows.
+
+5.3 Views and CI at commit 79e912a
+----------------------------------
+
+The views of both levels are now written again only when the content of
+what they read changes (the stage's database, constraints and
+parasitics, the level's settings, the views' scripts, and for the
+cluster the lanes' views), so the hand-off step of ``make signoff`` no
+longer writes the lane's views a second time. ``make -n lane-views``
+and ``make -n top-views`` into empty folders listed the writing
+sessions and left no hash behind.
+
+CI (``.ci/run``, which calls ``make ci``) ran in a fresh clone of
+79e912a with an empty home folder at 4 threads and passed 11 of 11
+steps in 27 minutes. Its ``lane-views`` step writes the lane's views
+from the clock tree stage with the scripts of that commit.

@@ -1,0 +1,61 @@
+.. ===========================================================================
+.. top_H.rst
+.. Top run H, laid out on the lane views with transition tables
+.. ===========================================================================
+
+=================================================================
+Top run H: the top laid out on the lane views of commit 79e912a
+=================================================================
+
+Run H rebuilt the top from synthesis at 8 threads in the build folder of
+lane r11 and run G, at commit 79e912a. ``make lane-views`` first wrote
+the lane's views again from r11's database with the scripts of that
+commit (transition tables, port wires and a 4 ps guard; runs, Liberty
+views against flat port timing, section 3), byte for byte the trial
+views that passed the views check. The top's stamps hash the lane's
+views, so ``make top-final top-eco`` then ran every top stage. The
+lane's layout is r11's, and the top's scripts and constraints are run
+G's.
+
+1. Placement to GDS
+===================
+
+The stages before detailed routing took 24 minutes, detailed routing 48
+minutes in six iterations (4,960 violations after the first, none after
+the last), and the final report and GDS 12 minutes.
+
+Every station sat in its box after detailed placement
+(``3_hops.rpt``); those of lanes 0, 1, 6 and 7, which run G's record
+lists, lie within 0.2 um of run G's. Global routing ended with no
+overflow, M3 at 16.9% and M5 at 20.8% of their capacity (run G: 16.8%
+and 21.1%). Hold repair added 2,226 buffers after the clock tree and 109
+after global routing (run G: 2,033 and 121): the guard makes every hold
+check at a lane's input 4 ps more demanding.
+
+The flow's own timing at its corners:
+
+=========================  ==============  ==============
+Stage                      Setup (ps)      Hold (ps)
+=========================  ==============  ==============
+After the clock tree       +10.0           +24.8
+GDS (6_report)             +24.0           +9.5
+Run G, GDS                 +3.2            +9.1
+=========================  ==============  ==============
+
+2. ECO
+======
+
+The ECO found no path within 20 ps of setup, so no cell took its LVT
+twin, and it buffered two nets near the slew limit (lane 0's
+``clipped_llr[13]`` and lane 1's ``clipped_valid``), four nets to route
+again. Its detailed routing stopped 22 minutes in, in the third
+iteration, with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_lane\[5\].u_clip_station/out_llr\[2\]$_SDFF_PN1_/D does not have access point
+
+on a flop of lane 5's clip station, about 180 um from either buffer, on
+a net that the ECO had not touched. The ECO now reads such a pin from
+its own log, removes the wires of its net too and routes again, up to
+three times (commit 9c258b1), and ``make top-eco`` ran again.
