@@ -204,7 +204,15 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
 - Release 1.1 has not been made. Its release run, one `make signoff`
   from an empty build folder on the release commit and then `signoff run
   --release` at both levels, is the next work; the figures above come
-  from separate stage runs of this work (lane r11, top run G).
+  from separate stage runs of this work (lane r11, top run G). The views
+  of commit 79e912a change the lane's timing views, which every top stage
+  reads, so the top of the release build is laid out afresh on them. Run
+  H lays the top out on them in the build of r11 and G (runs, Top run H);
+  its ECO stopped once on DRT-1231 and was run again with the fix of
+  commit 9c258b1. Expect the release run to take about 5.5 hours at 8
+  threads: layout stages as in run H, the views written once a level
+  (about 5 minutes for the lane and 20 for the cluster), and the views
+  check (about 12 minutes).
 - The top ECO cannot limit detailed routing to the nets it touches.
   OpenROAD's `detailed_route` takes no net list and no region, so every
   iteration visits the whole die; run G's first ECO took 49 min 35 s for
