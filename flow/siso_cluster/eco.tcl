@@ -274,10 +274,11 @@ if {[llength $added]} {
     incr attempt
     flush stdout
     after 2000
-    set pins [lmap {match pin} [eco_log_pins] { string map {\\ {}} $pin }]
+    set pins [lmap {match pin} [eco_log_pins] { set pin }]
     if {![string match *DRT-1231* $message] || $attempt > 3 || ![llength $pins]} {
       error "ECO: detailed routing failed: $message"
     }
+    # The log gives the name as the database holds it, brackets escaped.
     set pin_name [lindex $pins end]
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
