@@ -58,4 +58,10 @@ iteration, with
 on a flop of lane 5's clip station, about 180 um from either buffer, on
 a net that the ECO had not touched. The ECO now reads such a pin from
 its own log, removes the wires of its net too and routes again, up to
-three times (commit 9c258b1), and ``make top-eco`` ran again.
+three times (commit 9c258b1). Its second run met the same error at the
+same point, and the retry stopped at once: it had stripped the escapes
+from the pin's name, which the database keeps, so ``findITerm`` found no
+pin. A session on the routed database found the pin under the name as
+logged and not under the stripped one. With that fixed (commit
+9c49250), ``make top-eco`` ran a third time, and this record does not
+yet hold its end.
