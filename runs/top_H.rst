@@ -63,5 +63,26 @@ same point, and the retry stopped at once: it had stripped the escapes
 from the pin's name, which the database keeps, so ``findITerm`` found no
 pin. A session on the routed database found the pin under the name as
 logged and not under the stripped one. With that fixed (commit
-9c49250), ``make top-eco`` ran a third time, and this record does not
-yet hold its end.
+9c49250), ``make top-eco`` ran a third time. The retry then worked as
+written: after the error the session removed the wires of the pin's net
+(``g_lane\[5\].u_clip_station/_021_``) and routed again, and routing
+went on from a new first iteration (118 violations, then 102). In the
+third iteration it stopped on the next flop of the same station:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_lane\[5\].u_clip_station/out_llr\[1\]$_SDFF_PN1_/D does not have access point
+   ECO: routing again after DRT-1231 on g_lane\[5\].u_clip_station/out_llr\[1\]$_SDFF_PN1_/D, without the wires of g_lane\[5\].u_clip_station/_022_
+
+Each retry takes about 40 minutes to reach that iteration, and the ECO
+allows three, so the run was stopped at 22:09 while the second retry was
+in its first iteration. Run H has no routed ECO, no sign-off and no
+views check. The cause of the lost access points was not found: the
+ECO holds every placed cell locked while it legalises its two buffers,
+removes the fillers before routing and places them after, and the flow's
+own detailed routing of the same database had ended with no violation.
+Two flops of one clip station, far from both buffers, lost theirs in
+turn. The next steps are these: compare the ECO's ``detailed_route``
+call with the flow's own (layers and router settings), and on DRT-1231
+remove the wires of every net on the cells around the pin instead of
+one net a round.

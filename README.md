@@ -208,9 +208,12 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
   of commit 79e912a change the lane's timing views, which every top stage
   reads, so the top of the release build is laid out afresh on them. Run
   H lays the top out on them in the build of r11 and G (runs, Top run H);
-  its ECO stopped on DRT-1231, a pin without access point on a net it
-  had not touched, and runs again with the retry of commits 9c258b1 and
-  9c49250, which no run has yet shown to work. Expect the release run to take about 5.5 hours at 8
+  its ECO stops on DRT-1231, a pin without access point on a net it
+  had not touched. The retry of commits 9c258b1 and 9c49250 removes that
+  net's wires and routes again, and in run H the next flop of the same
+  clip station then lost its access point; the run was stopped with no
+  routed ECO (runs, Top run H, section 2). The release run's top ECO
+  will meet the same unless the cause is found first. Expect the release run to take about 5.5 hours at 8
   threads: layout stages as in run H, the views written once a level
   (about 5 minutes for the lane and 20 for the cluster), and the views
   check (about 12 minutes).
