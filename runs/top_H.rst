@@ -82,7 +82,12 @@ ECO holds every placed cell locked while it legalises its two buffers,
 removes the fillers before routing and places them after, and the flow's
 own detailed routing of the same database had ended with no violation.
 Two flops of one clip station, far from both buffers, lost theirs in
-turn. The next steps are these: compare the ECO's ``detailed_route``
-call with the flow's own (layers and router settings), and on DRT-1231
-remove the wires of every net on the cells around the pin instead of
-one net a round.
+turn. The routed database holds no metal fill (0 fill shapes in
+``6_final.odb``), so fill is not the cause. The flow's own call was
+``detailed_route ... -droute_end_iter 64 -verbose 1``, and the ECO's
+differs only in the end iteration, which it leaves at the default. The
+ECO session does not set the routing layers (M2 to M7 in the flow) before
+``global_route -start_incremental``. That was not tested. The next steps
+are these: set the flow's routing layers and layer adjustments in the
+ECO session, and on DRT-1231 remove the wires of every net on the cells
+around the pin instead of one net a round.
