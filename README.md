@@ -107,7 +107,10 @@ and the lane's layout are unchanged.
   timing counts the port budgets from the spine's registers, as the
   top's sign-off does, and fails on any register without a clock.
 - The views are checked against flat timing (`make views-check`), which
-  `make handoff` and `make signoff` run.
+  `make handoff` and `make signoff` run, and are written again only when
+  the content of their inputs changes.
+- The top ECO routes again when detailed routing stops on a pin without
+  access point (DRT-1231); in run H this did not converge (open items).
 
 **Release 1.1** is not made yet. Its release run, one `make signoff` from
 an empty build folder on the release commit followed by `signoff run
