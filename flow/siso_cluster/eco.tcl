@@ -251,44 +251,35 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
-# detailed_route can stop with DRT-1231, a pin without an access point,
-# on a net that the ECO did not touch (run H: the D pin of a lane-5 clip
-# station flop, in the third iteration). The message names the pin only
-# in the log, so the session reads its own log, removes the wires of
-# that pin's net as well and routes again, up to three times.
-proc eco_log_pins {} {
-  set log $::env(LOG_DIR)/6_0_eco.log
-  if {![file readable $log]} {
-    return {}
-  }
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  return [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+# Detailed routing starts from the global routes of every net, with no
+# wire kept. Run H routed only the touched nets, on top of the flow's
+# wires: its second iteration stopped with DRT-1231 (a pin without an
+# access point) on a lane-5 clip-station flop far from both buffers, and
+# once that net's wires were removed too, on the next flop of the same
+# station. Each such round took about 40 minutes, as long as a full
+# detailed route of the top, so the ECO routes the whole top from its
+# global routes, as the flow's own routing stage does, with the flow's
+# arguments.
+set end_iteration 64
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+  set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
 }
-
 if {[llength $added]} {
-  set attempt 0
-  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-                   -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log -verbose 1} message]} {
-    incr attempt
-    flush stdout
-    after 2000
-    set pins [lmap {match pin} [eco_log_pins] { set pin }]
-    if {![string match *DRT-1231* $message] || $attempt > 3 || ![llength $pins]} {
-      error "ECO: detailed routing failed: $message"
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
     }
-    # The log gives the name as the database holds it, brackets escaped.
-    set pin_name [lindex $pins end]
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO: no net on $pin_name, which detailed routing could not reach"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "ECO: routing again after DRT-1231 on $pin_name, without the wires of [$net getName]"
+  }
+  puts "ECO: the wires of $cleared nets removed; detailed routing of the whole top on its global routes"
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log \
+    -droute_end_iter $end_iteration -verbose 1
+  if {![design_is_routed]} {
+    error "ECO: nets left unrouted after detailed routing"
   }
 }
 filler_placement $::env(FILL_CELLS)
