@@ -21,7 +21,8 @@ are runs of the sign-off command on that layout, with its own
 extraction, and their DRC count is that of the kit's deck. Run C is the
 clean rebuild of ``make signoff`` with its release runs. Runs r11 and G
 were laid out from an empty build folder on a new machine. Run H is run
-G's top laid out again on the lane views of commit 79e912a.
+G's top laid out again on the lane views of commit 79e912a, with the
+ECO of commit 98a51c9.
 
 =========  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
 Run        Level         Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -55,4 +56,5 @@ G          siso_cluster  GDS         +3.2      0         +9.1       0         0 
 G eco1 so  siso_cluster  sign-off    -5.8      -10.7     +14.7      0         0    2785        top_G.rst
 G eco2 so  siso_cluster  sign-off    +31.5     0         +14.7      0         0    2785        top_G.rst
 H          siso_cluster  GDS         +24.0     0         +9.5       0         0    2906        top_H.rst
+H eco so   siso_cluster  sign-off    +23.0     0         +10.3      0         0    2801        top_H.rst
 =========  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============

@@ -1,17 +1,17 @@
 name,figure,value
 siso_cluster,bench_lane_symbols_per_cycle,1
-siso_cluster,cell_area_um2,2785.14
+siso_cluster,cell_area_um2,2801.04
 siso_cluster,core_area_um2,70069.4
 siso_cluster,die_area_um2,71314.6
 siso_cluster,excepted_endpoints,0
 siso_cluster,exceptions,2
-siso_cluster,hold_slack_ns,0.014686
+siso_cluster,hold_slack_ns,0.010296
 siso_cluster,period_ns,1
-siso_cluster,power_mw,410.967
-siso_cluster,setup_slack_ns,0.031541
+siso_cluster,power_mw,411.072
+siso_cluster,setup_slack_ns,0.023019
 siso_cluster,synth_cells,17935
 siso_cluster,timed_endpoints,11218
-siso_cluster,wire_length_um,152322
+siso_cluster,wire_length_um,152387
 siso_lane,bench_lane_symbols_per_cycle,1
 siso_lane,cell_area_um2,2575.02
 siso_lane,core_area_um2,6560.77

@@ -87,7 +87,60 @@ turn. The routed database holds no metal fill (0 fill shapes in
 ``detailed_route ... -droute_end_iter 64 -verbose 1``, and the ECO's
 differs only in the end iteration, which it leaves at the default. The
 ECO session does not set the routing layers (M2 to M7 in the flow) before
-``global_route -start_incremental``. That was not tested. The next steps
-are these: set the flow's routing layers and layer adjustments in the
-ECO session, and on DRT-1231 remove the wires of every net on the cells
-around the pin instead of one net a round.
+``global_route -start_incremental``. That was not tested.
+
+3. ECO routing the whole top
+============================
+
+The flow's own detailed routing of the same database, from its global
+routes, had ended with no violation, and each incremental round took as
+long as that routing. The ECO therefore now removes the wires of every
+net once its buffers are in, keeps the global routes, and routes the
+whole top with the flow's arguments (commit 98a51c9). The retry on
+DRT-1231 is gone.
+
+``make top-eco`` ran at 8 threads on run H's routed database in 54 min
+30 s. The session found the same two nets and buffered them as before,
+removed the wires of 21,278 nets, and detailed routing took 45 min 28 s:
+4,847 violations after the first iteration, then 486, 207, 6 and none
+after the fifth, with 152,386 um of wire (run H before the ECO: 4,960
+after the first iteration of the flow's routing, none after the sixth).
+After routing, in the ECO session's own timing on its extracted wires:
+
+=========================================  ==============
+Figure                                     After the ECO
+=========================================  ==============
+Setup, worst (ps)                          +23.0
+Hold, worst (ps)                           +10.3
+Input pins over the slew limit             0 (1 before)
+Worst register clock-pin slew, SS (ps)     38.2
+=========================================  ==============
+
+4. Sign-off
+===========
+
+``signoff run signoff/siso_cluster.toml --record`` ran on the ECO's
+layout at commit 98a51c9 and gave SIGNOFF PASS (29 checks passed; not
+applicable: frozen, antenna, rebuilt, faults, record). It recorded its
+figures in ``runs/signoff.csv``.
+
+======================================  ==============  ==============
+Figure (sign-off)                       G with ECO 2    H with ECO
+======================================  ==============  ==============
+Setup, func, SS (ps)                    +31.5           +23.0
+Hold, func and shift, FF (ps)           +14.7           +10.3
+Setup, shift, SS (ns)                   +3.30           +3.32
+Clock-pin slew at TT (ps)               29.3            32.5
+Port skew at SS, func (ps, limit 50)    15.2            9.3
+Static drop VDD / VSS                   0.85% / 0.96%   0.85% / 0.96%
+Power (mW, estimate)                    411.0           411.1
+Cell area of the spine (um2)            2785            2801
+Routed wire (um)                        152,322         152,387
+Timed endpoints                         11,218          11,218
+DRC (deck, gds), LVS, routing           pass            pass
+======================================  ==============  ==============
+
+The worst setup path runs from ``beat_q[13]`` into lane 1's noise
+scaler, and the worst hold path from lane 2's scaler into its pair
+station. Hold is 4.4 ps below run G's: the lane views' guard of 4 ps
+makes every hold check at a lane's input that much more demanding.
