@@ -144,3 +144,19 @@ The worst setup path runs from ``beat_q[13]`` into lane 1's noise
 scaler, and the worst hold path from lane 2's scaler into its pair
 station. Hold is 4.4 ps below run G's: the lane views' guard of 4 ps
 makes every hold check at a lane's input that much more demanding.
+
+5. Views
+========
+
+``make top-views`` wrote the cluster's views from the ECO's layout with
+the scripts of commit 98a51c9, one session a corner, and ``make
+views-check`` then passed at both levels:
+
+.. code-block:: text
+
+   PASS cluster views: 3804 pin checks against flat, 0 optimistic beyond 1.0 ps, 0 unchecked by the view, 0 missing, 0 pessimistic beyond 10.0 ps, 0 timed by the view only; view minus flat from -9.3 ps (shift TT hold test_mode) to -2.1 ps (func SS hold llr_data[101]); ...
+   PASS lane views: 6144 pin checks against flat, 0 optimistic beyond 1.0 ps, 0 unchecked by the view, 0 missing, 0 pessimistic beyond 10.0 ps, 0 timed by the view only; view minus flat from -7.9 ps (func TT setup g_lane[4].u_lane/scan_out[3]) to -0.6 ps (shift SS setup g_lane[6].u_lane/test_mode); ...
+   views-check: 3 passed, 0 failed
+
+This is the first top laid out on the corrected lane views that the
+views check has judged.
