@@ -177,9 +177,25 @@ seeds 3 to 7    36 each 2, 3, 2, 1, 1 0          not summed
 all             252     60 of 72      0
 ==============  ======  ============  =========  =======================
 
-The top's DRC was not run with further seeds. The check took 29 minutes
-for its 148 windows in the sign-off of run G's first ECO, and the time
-went to the second ECO of run G. The top's sign-off runs have each judged one draw of 148 windows.
+The top's DRC ran with seeds 2 and 3 on the GDS of run H with its ECO
+(commit 98a51c9), side by side at 3 cores each, each with an output
+folder of its own (``signoff run signoff/siso_cluster.toml --only drc
+--seed N -j 3 --out ...``). Run H's routed database is byte for byte
+that of the release build (section 6). Both passed, with no marker in a
+judged rule; each took about 80 minutes. Windows were told apart as for
+the lane.
+
+==============  ======  ============  =========  =======================
+Run             Drawn   Not drawn     Judged     Markers in stock rules
+                        before        markers    (not judged)
+==============  ======  ============  =========  =======================
+H sign-off      148     148           0          not read
+seed 2          148     73            0          524,989
+seed 3          148     48            0          506,739
+all             444     269 of 738    0
+==============  ======  ============  =========  =======================
+
+469 of the top's 738 windows have not been judged in any draw.
 
 5.3 Views and CI at commit 79e912a
 ----------------------------------

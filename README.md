@@ -109,8 +109,11 @@ and the lane's layout are unchanged.
 - The views are checked against flat timing (`make views-check`), which
   `make handoff` and `make signoff` run, and are written again only when
   the content of their inputs changes.
-- The top ECO routes again when detailed routing stops on a pin without
-  access point (DRT-1231); in run H this did not converge (open items).
+- The top ECO routes the whole top again from its global routes once its
+  buffers are in, as the flow's routing stage does. Routing only the
+  touched nets on top of the flow's wires stopped in run H with pins
+  that had lost their access points (DRT-1231) on nets the ECO had not
+  touched (runs, Top run H, sections 2 and 3).
 
 **Release 1.1** is not made yet. Its release run, one `make signoff` from
 an empty build folder on the release commit followed by `signoff run
@@ -220,10 +223,12 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
   threads: layout stages as in run H, the views written once a level
   (about 5 minutes for the lane and 20 for the cluster), and the views
   check (about 12 minutes).
-- The top ECO cannot limit detailed routing to the nets it touches.
+- The top ECO does not limit detailed routing to the nets it touches.
   OpenROAD's `detailed_route` takes no net list and no region, so every
-  iteration visits the whole die; run G's first ECO took 49 min 35 s for
-  four nets (runs, Top run G, section 4).
+  iteration visits the whole die (run G's first ECO: 49 min 35 s for
+  four nets), and routing only the touched nets on the flow's wires lost
+  pin access on untouched nets in run H. The ECO therefore routes the
+  whole top from its global routes, which took 45 min 28 s in run H.
 - The Liberty views pass `make views-check` with a guard of 4 ps, which
   covers what the abstraction leaves out (the input pin as one lumped
   capacitance, tables read between their points): without it the lane's
@@ -239,6 +244,14 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
   results, its database is newer than the later ones, and the checks
   then read it in place of the final one. `make signoff` names the final
   databases and is not affected.
+- The ECO's `6_final.sdc` is copied from its `6_1_fill.sdc` by a make
+  rule that compares dates, and the ECO writes `6_1_fill.sdc` as a copy
+  that keeps the date of the flow's `6_final.sdc`. A build whose files
+  were restored with older dates could keep a stale copy, which `make
+  top-views` reads. The sign-off reads the committed constraints, not
+  this copy. Found after the release run had started, in run H's build,
+  where the copy held run G's constraints until `make top-views` renewed
+  it; an empty build folder is not affected.
 - The sign-off's DRC deck judges a sample of 10 um windows: 60 of the
   lane's 72 in seven draws, and 148 of the top's 738 in one
   (runs, Clean rebuilds and release runs of each version, section 5).
