@@ -74,13 +74,14 @@ section 2.
 4. Margins by instance
 ======================
 
-The flat timing check of top run G with its second ECO and lane r11
-(``make flat-timing`` and ``make flat-timing-shift``, commit 66b642a)
-gives the worst slack at the partition pins of each instance, on the
-lane's side of each boundary net, in ps. The first table is mode func
-and the second mode shift, setup at SS and hold at FF. Every figure is
-positive, and the smallest margins are the test inputs of lane 0 at SS
-(``scan_in`` from the port) and the symbol inputs at FF.
+The flat timing check of the release 1.1 build (``make flat-timing``
+and ``make flat-timing-shift`` in its ``make signoff``, commit 98a51c9;
+its layouts are those of top run H with its ECO and lane r11) gives the
+worst slack at the partition pins of each instance, on the lane's side
+of each boundary net, in ps. The first table is mode func and the
+second mode shift, setup at SS and hold at FF. Every figure is
+positive, and the smallest margins are the test inputs of lane 0
+(``scan_in`` from the port): +170.8 ps at SS and +24.9 ps at FF.
 
 .. include:: generated/boundary_func.rst
 

@@ -95,23 +95,26 @@ count from this mean arrival, because the constraints refer every input
 and output delay to the clock pin of the register nearest the mean. The
 registers at the ports must lie within 50 ps of the mean.
 
-The first three rows of the table below come from the sign-off of run F
-with ECO. The last three come from the Liberty views of run G with ECO,
-written with the views of lane run r11 as built with those layouts, at
-an ideal transition at ``clk``. Times are in ps.
+The first four rows of the table below come from the sign-off of the
+release 1.1 build (its top layout is that of run H with its ECO), whose
+report gives the mean to 0.1 ps. The last three come from the Liberty
+views of the same build, read at 5 ps of transition at ``clk``, the
+first point of their tables. Times are in ps.
 
 =============================================  ===============  ===============  ===============
 Figure                                         SS               TT               FF
 =============================================  ===============  ===============  ===============
-Insertion delay, mean arrival at registers     566.0            414.8            326.5
-Port register furthest from the mean           527.8            379.9            294.5
-(``beat_i[8]``)
-Its distance from the mean                     38.2             34.9             32.0
-Clock tree path of the Liberty view, rise,     523.3 / 607.1    376.5 / 439.5    291.9 / 342.6
+Insertion delay, mean arrival at registers     567.0            414.5            325.8
+Port register furthest from the mean           576.3            407.7            315.6
+Its register                                   ``g_lane[3].``   ``beat_i[48]``   ``beat_i[48]``
+                                               ``u_scaler/``
+                                               ``low_q_1[12]``
+Its distance from the mean                     9.3              6.8              10.3
+Clock tree path of the Liberty view, rise,     522.6 / 603.3    376.5 / 437.3    291.8 / 341.3
 min / max
-Clock tree path of the Liberty view, fall,     620.3 / 712.4    417.0 / 484.0    306.8 / 359.5
+Clock tree path of the Liberty view, fall,     620.0 / 709.2    417.0 / 482.3    306.9 / 358.4
 min / max
-``clk`` pin capacitance (fF)                   3.01             3.19             3.46
+``clk`` pin capacitance (fF)                   2.91             3.09             3.36
 =============================================  ===============  ===============  ===============
 
 The clock tree paths of the views are the derated early and late
@@ -149,11 +152,10 @@ layout's own timing.
 
 The views were timed against flat timing of the layout at every corner
 in both modes (runs, Liberty views against flat port timing), with the
-drivers and loads of section 1. With the views of commit 79e912a,
-written from run G with its ECO and lane run r11, no port group of the
-cluster is optimistic, and the views are 2.1 to 9.4 ps pessimistic: the
-most at ``scan_in`` and ``test_mode`` (9.4 ps), and 2.1 to 4.8 ps at the
-other ports. The chip needs no margin of its own on the views. The
+drivers and loads of section 1. With the views of the release 1.1
+build (its top layout is run H's with its ECO), no port group of the
+cluster is optimistic, and the views are 2.1 to 9.3 ps pessimistic: the
+most at ``test_mode`` in mode shift. The chip needs no margin of its own on the views. The
 check is part of ``make handoff``, so a view handed off has passed it.
 
 The chip can instead time the cluster flat, with the hand-off netlists
@@ -224,18 +226,18 @@ logic and the spine.
 
 The table below gives the power of the workload test at 1.0 GHz at TT,
 averaged over its 2,416 ns. The currents are the power at 0.70 V. The
-sign-off of run F counts each lane with the 49.85 mW of the lane r10
-sign-off. The activity comes from a run without cell delays, so glitch
+sign-off of the release 1.1 build counts each lane with the 49.85 mW of
+its lane sign-off. The activity comes from a run without cell delays, so glitch
 power is left out, and the SRAM power is only what their typical views
 state. Every figure is therefore an estimate.
 
 =====================================  ==========  ============  ============================
 Item                                   Power (mW)  Current (mA)  Run
 =====================================  ==========  ============  ============================
-Cluster                                410.3       586           run F with ECO, sign-off
-Eight lanes, 49.85 mW each             398.8       570           run F with ECO, sign-off
-Spine and south strip                  11.5        16            run F with ECO, sign-off
-One lane                               49.85       71.2          lane r10, sign-off
+Cluster                                411.1       587           1.1 build, top sign-off  
+Eight lanes, 49.85 mW each             398.8       570           1.1 build, top sign-off  
+Spine and south strip                  12.3        18            1.1 build, top sign-off  
+One lane                               49.85       71.2          1.1 build, lane sign-off 
 =====================================  ==========  ============  ============================
 
 These are averages. No peak or dynamic current was analysed.
@@ -255,8 +257,8 @@ The table below gives the drop measured against each share.
 ==================  =========  ===============  ===============  ========================
 Level               Share      ``VDD``          ``VSS``          Run
 ==================  =========  ===============  ===============  ========================
-Lane partition      0.8%       0.64% (4.45 mV)  0.57% (3.99 mV)  lane r10, sign-off
-Top grid            2.2%       0.85% (5.96 mV)  0.96% (6.71 mV)  run F with ECO, sign-off
+Lane partition      0.8%       0.64% (4.45 mV)  0.57% (3.99 mV)  1.1 build, lane sign-off
+Top grid            2.2%       0.85% (5.96 mV)  0.96% (6.71 mV)  1.1 build, top sign-off 
 ==================  =========  ===============  ===============  ========================
 
 Both levels meet their shares, and the worst rail sees about 1.6% in
@@ -363,15 +365,13 @@ The longest chain needs 3,783 shift cycles, 37.83 us at 100 MHz.
 8. Open items
 =============
 
-Release 1.0 signed off the cluster on run F with ECO and the lane on run
-r10. The layouts of this work, top run G with its second ECO and lane run
-r11, each give SIGNOFF PASS, but release 1.1 has not been made. The
-items below remain open for integration.
+Release 1.1 signs off the cluster and the lane on its release build,
+whose top layout is that of run H with its ECO and whose lane layout is
+that of run r11. The items below remain open for integration.
 
 - No check has been run on two clusters placed edge to edge.
-- The Liberty views pass the views check on run G and lane r11 with a
-  guard of 4 ps (section 3); the views of the release build must pass it
-  again.
+- The Liberty views pass the views check with a guard of 4 ps (section
+  3), which rests on two top layouts (runs G and H).
 - A capture cycle of scan is not timed as a mode of its own (section 7).
 - Every figure that involves the SRAMs rests on their typical views
   (section 6).

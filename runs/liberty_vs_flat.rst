@@ -233,15 +233,30 @@ VIEWS_INPUTS_SHA``.
 
 The items below were not done or not checked.
 
-- The guard of section 3.4 rests on this one pair of layouts. A new
-  layout is checked by ``make views-check``, which ``make signoff`` and
-  ``make handoff`` run.
+- The guard of section 3.4 rests on the layouts of run G and of run H
+  (section 5), each with lane r11. A new layout is checked by ``make
+  views-check``, which ``make signoff`` and ``make handoff`` run.
 - The residual of section 3.4 was not traced pin by pin, and the
   lumped input capacitance was not replaced.
 - The clock tree path tables are not read when clocks are propagated,
   so no session checked them. Timing the cluster with an ideal clock was
   not tried.
 - The trial cluster views read the new lane views, while run G's layout
-  was made with the lane views of r11.
+  was made with the lane views of r11. Run H's layout was made with the
+  new lane views (section 5).
 - The SPEF of each level is the same file at SS, TT and FF, so the
   corners differ in their cells only.
+
+5. Run H and the release build
+==============================
+
+Run H lays the top out again on the lane views of commit 79e912a (runs,
+Top run H). ``make top-views`` and ``make views-check`` on its ECO's
+layout at commit 98a51c9 passed at both levels: view minus flat from
+-9.3 to -2.1 ps at the cluster (3,804 pin checks) and from -7.9 to
+-0.6 ps at the lanes (6,144), none optimistic.
+
+The release build of version 1.1 (one ``make signoff`` from an empty
+build folder at commit 98a51c9; runs, Clean rebuilds and release runs
+of each version, section 6) wrote views byte for byte those of run H at
+both levels, and its views check gave the same figures and passed.

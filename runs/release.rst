@@ -128,11 +128,10 @@ gave every 1.0 figure again in 4 h 51 min:
 5. Toward version 1.1
 =====================
 
-Version 1.1 is not made yet. Its release run, one ``make signoff`` from
-an empty build folder on the release commit followed by ``signoff run
---release`` at both levels, has not been run. This section records what
-was run on the build of lane r11 and top run G, which were laid out from
-an empty folder on a new machine by separate stage targets at 8 threads.
+This section records what was run before the release build of version
+1.1 (section 6), on the build of lane r11 and top runs G and H, which
+were laid out from an empty folder on a new machine by separate stage
+targets at 8 threads.
 
 5.1 Stages on content
 ---------------------
@@ -167,15 +166,15 @@ r11's GDS (sha256 d956651e...) with seeds 2 to 7, two at a time with
 bounding boxes of their layers in the written window files. The table
 gives the windows that each run judged.
 
-==============  ======  ============  =========  =======================
-Run             Drawn   Not drawn     Judged     Markers in stock rules
-                        before        markers    (not judged)
-==============  ======  ============  =========  =======================
-sign-off run    36      36            0          76,305
-seed 2          36      15            0          73,583
-seeds 3 to 7    36 each 2, 3, 2, 1, 1 0          not summed
-all             252     60 of 72      0
-==============  ======  ============  =========  =======================
+==============  =======  ===============  =========  =======================
+Run             Drawn    Not drawn        Judged     Markers in stock rules
+                         before           markers    (not judged)
+==============  =======  ===============  =========  =======================
+sign-off run    36       36               0          76,305
+seed 2          36       15               0          73,583
+seeds 3 to 7    36 each  2, 3, 2, 1, 1    0          not summed
+all             252      60 of 72         0
+==============  =======  ===============  =========  =======================
 
 The top's DRC ran with seeds 2 and 3 on the GDS of run H with its ECO
 (commit 98a51c9), side by side at 3 cores each, each with an output
@@ -212,3 +211,97 @@ CI (``.ci/run``, which calls ``make ci``) ran in a fresh clone of
 79e912a with an empty home folder at 4 threads and passed 11 of 11
 steps in 27 minutes. Its ``lane-views`` step writes the lane's views
 from the clock tree stage with the scripts of that commit.
+
+6. Version 1.1
+==============
+
+6.1 make signoff
+----------------
+
+``make signoff SIGNOFF_CORES=8`` ran in a clean clone of commit 98a51c9
+with an empty build folder (a link to a cache folder), started at 22:39
+UTC. Its closing lines:
+
+.. code-block:: text
+
+   === verdicts (commit 98a51c9, 8 threads)
+   lane-layout: PASS (80 min)
+   siso_lane: SIGNOFF PASS (15 min)
+   top-layout: PASS (116 min)
+   siso_cluster: SIGNOFF PASS (26 min)
+   scan-flush-lane: PASS (1 min)
+   scan-flush-top: PASS (8 min)
+   fourstate: PASS (0 min)
+   slvt-share: PASS (0 min)
+   partition-geometry: PASS (0 min)
+   spine-latency: PASS (0 min)
+   flat-timing-func: PASS (4 min)
+   flat-timing-shift: PASS (5 min)
+   handoff: PASS (22 min)
+   views-check: PASS (6 min)
+
+It ended at 03:27 UTC, 4 h 48 min after it started. Other work shared
+the 15 cores during parts of it: in another build folder, run H's ECO,
+sign-off, views and views check beside the lane's flow, and the top's
+DRC with further seeds (section 5.2) beside the top's flow; the lane's
+release run beside the top's ECO, and the top's release run beside the
+steps after the top's sign-off (section 6.2). The views check passed at both levels with the
+figures of run H:
+
+.. code-block:: text
+
+   PASS cluster views: 3804 pin checks against flat, 0 optimistic beyond 1.0 ps, 0 unchecked by the view, 0 missing, 0 pessimistic beyond 10.0 ps, 0 timed by the view only; view minus flat from -9.3 ps (shift TT hold test_mode) to -2.1 ps (func SS hold llr_data[101]); ...
+   PASS lane views: 6144 pin checks against flat, 0 optimistic beyond 1.0 ps, 0 unchecked by the view, 0 missing, 0 pessimistic beyond 10.0 ps, 0 timed by the view only; view minus flat from -7.9 ps (func TT setup g_lane[4].u_lane/scan_out[3]) to -0.6 ps (shift SS setup g_lane[6].u_lane/test_mode); ...
+
+The cluster's views (three Liberty files and the LEF) are byte for byte
+those written from run H.
+
+The lane's layout repeats run r11: its three Liberty views and its LEF
+are byte for byte those of r11's build, and its sign-off figures equal
+r11's. The top's layout repeats run H with its ECO: the routed database
+before the ECO (``5_2_route.odb``) and the ECO's ``6_final.odb``,
+``6_final.def`` and ``6_final.v`` are byte for byte those of run H
+(sha256 compared), and the top's sign-off gave run H's figures (runs,
+Top run H, section 4). The top's ``record`` check passed against the
+figures of run G, which ``runs/signoff.csv`` still held at 98a51c9. Its
+lock check was not applicable, since the clone lies outside the
+project's folder; ``signoff lock`` passes in the project.
+
+6.2 Release runs
+----------------
+
+``signoff run --release`` ran on the same build from a second clone at
+commit dd803bc, which differs from 98a51c9 only in the records of run
+H, the recorded sign-off figures (run H's, equal to the build's) and
+the pending list, which it empties. Each run had an output folder of
+its own, so that neither emptied the folder that the other, or the
+rest of ``make signoff``, read. The lane's ran while the top was laid
+out, and the top's after the top's sign-off step, beside the own
+checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS siso_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS siso_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both reports give the verdict PASS with the release bars applied and no
+check left out. The top's release run read the lane's report of the
+build's own lane sign-off step, at 98a51c9. The lock check was not
+applicable, as in section 6.1.
+
+6.3 Stages on content
+---------------------
+
+``make signoff SIGNOFF_CORES=8`` ran a second time in the release
+build folder, in the same clone at 98a51c9, from 03:29 UTC. Its layout
+steps reran nothing: the lane's step printed only ``lane views: inputs
+unchanged, views kept``, the top's step printed nothing, and the final
+databases kept their dates (the lane's 23:53, the top ECO's 02:07).
+
+.. code-block:: text
+
+   lane-layout: PASS (0 min)
+   siso_lane: SIGNOFF PASS (8 min)
+   top-layout: PASS (0 min)
+
+The later steps of this second run had not ended at this commit.

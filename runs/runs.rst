@@ -22,7 +22,8 @@ extraction, and their DRC count is that of the kit's deck. Run C is the
 clean rebuild of ``make signoff`` with its release runs. Runs r11 and G
 were laid out from an empty build folder on a new machine. Run H is run
 G's top laid out again on the lane views of commit 79e912a, with the
-ECO of commit 98a51c9.
+ECO of commit 98a51c9. Run 1.1 is the release build of version 1.1,
+one ``make signoff`` from an empty build folder at commit 98a51c9.
 
 =========  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============
 Run        Level         Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -57,4 +58,6 @@ G eco1 so  siso_cluster  sign-off    -5.8      -10.7     +14.7      0         0 
 G eco2 so  siso_cluster  sign-off    +31.5     0         +14.7      0         0    2785        top_G.rst
 H          siso_cluster  GDS         +24.0     0         +9.5       0         0    2906        top_H.rst
 H eco so   siso_cluster  sign-off    +23.0     0         +10.3      0         0    2801        top_H.rst
+1.1 so     siso_lane     sign-off    +11.9     0         +12.1      0         0    3394        release.rst
+1.1 so     siso_cluster  sign-off    +23.0     0         +10.3      0         0    2801        release.rst
 =========  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============

@@ -142,8 +142,10 @@ DRC (deck, gds), LVS, routing           pass            pass
 
 The worst setup path runs from ``beat_q[13]`` into lane 1's noise
 scaler, and the worst hold path from lane 2's scaler into its pair
-station. Hold is 4.4 ps below run G's: the lane views' guard of 4 ps
-makes every hold check at a lane's input that much more demanding.
+station, both between spine registers. Hold is 4.4 ps below run G's.
+The lane views' guard of 4 ps makes every hold check at a lane's input
+that much more demanding, but the worst hold path does not pass a lane,
+so the guard does not explain it; the cause was not studied.
 
 5. Views
 ========

@@ -9,56 +9,58 @@ is a hardened partition (`siso_lane`, placed eight times), and the top
 level (`siso_cluster`) holds the spine: the south-edge ports, the
 configuration parser, noise scaling, bus stations and output clipping.
 
-<img src="runs/siso_cluster_G_route.png" height="420"> <img src="runs/siso_lane_r10_route.png" height="210">
+<img src="runs/siso_cluster_H_route.png" height="420"> <img src="runs/siso_lane_r10_route.png" height="210">
 
-The pictures show the routed top of run G with its ECO, with the eight
+The pictures show the routed top of run H with its ECO, whose routed
+database is byte for byte that of the release 1.1 build, with the eight
 partitions outlined in black and their SRAMs in magenta, and the routed
-lane of run r11, whose layout is that of run r10 (`make pictures`).
+lane, whose layout is that of runs r10 and r11 and of the release build
+(`make pictures`).
 
-**Release 1.0 (commit 2d84c38) is the signed-off release.** The work
-for release 1.1 gives SIGNOFF PASS at the lane (run r11) and at the top
-(run G with its second ECO, in a full sign-off run after the synthesized
-netlist was restored to the build), and every own check passes on those
-layouts. The views check passes with the views of commit 79e912a, which
-were written from those layouts after them. Release 1.1 has not been
-made: its release run from an empty build folder has not been run
-(releases and open items below).
+**Release 1.1 (commit dd803bc) is the signed-off release.** `make
+signoff` ran from an empty build folder in a clean clone of commit
+98a51c9 at 8 threads and passed every step in 4 h 48 min, and `signoff
+run --release` then gave SIGNOFF PASS at both levels on that build at
+dd803bc, which differs from 98a51c9 only in run records, the recorded
+sign-off figures and the pending list, now empty (runs, Clean rebuilds
+and release runs of each version, section 6). Release 1.0 (commit
+2d84c38) came before it.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran on. Runs
 are recorded in `runs/`, and "so" marks a run of the `signoff` command.
-Lane run r11 was laid out and its views written at commit 0e21642 (its
-sources are unchanged since 341d4e0, and its layout repeats run r10's),
-and signed off at 36c0ed9. Top run G was laid out at 0e21642, its
-second ECO ran at 66b642a, and its full sign-off run at 32edcfd. Every run used 8 threads. The sign-off figures
-of both levels are recorded in `runs/signoff.csv`.
+"1.1 build" is the release build: one `make signoff` from an empty
+build folder at commit 98a51c9, at 8 threads. Its lane repeats run r11
+(the same views, byte for byte) and its top repeats run H with its ECO
+(the same routed database, byte for byte). The sign-off figures of both
+levels are recorded in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane r11 so, 36c0ed9 |
-| Lane setup at SS and hold at FF, extracted, both modes | 0 ps | +11.9 ps, +12.1 ps | lane r11 so, 36c0ed9 |
-| Lane static IR drop | at most 0.8% | 0.64% VDD, 0.57% VSS | lane r11 so, 36c0ed9 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in a full run after the synthesized netlist was restored to the build (runs, Top run G, section 3) | run G ECO 2 so, 66b642a |
-| Top setup at SS and hold at FF, extracted, both modes | 0 ps | +31.5 ps, +14.7 ps | run G ECO 2 so, 66b642a |
-| Top static IR drop | at most 2.2% | 0.85% VDD, 0.96% VSS | run G ECO 2 so, 66b642a |
-| Top clock-pin slew at TT, port skew | slew at most 60 ps, port skew at most 50 ps | 29.3 ps, 15.2 ps | run G ECO 2 so, 66b642a |
-| Top DRC (ASAP7: no class beyond a stock block's), LVS, routing | none | 0 markers in the 148 windows drawn, LVS and routing pass | run G ECO 2 so, 66b642a |
-| Flat timing across both levels, mode func | 0 ps | +11.9 ps setup at SS, +12.1 ps hold at FF, every register clocked; ports counted from the spine's registers as in sign-off (565.8 ps at SS): +110.6 ps in and +256.4 ps out at SS, +26.1 and +52.4 ps hold at FF; counted from every register (578.0 ps): +92.4 and +274.6 ps, +46.8 and +31.7 ps | `make flat-timing` on run G ECO 2 and lane r11, 66b642a |
-| Flat timing across both levels, mode shift | 0 ps | +3,287.0 ps setup at SS, +12.1 ps hold at FF, every register clocked | `make flat-timing-shift` on run G ECO 2 and lane r11, 66b642a |
-| Liberty views against flat timing | no port group optimistic, at most about 10 ps pessimistic | PASS at both levels: 0 of 3,804 cluster and 0 of 6,144 lane pin checks optimistic; view minus flat -9.4 to -2.1 ps at the cluster, -8.1 to -0.4 ps at the lanes (views with transition tables, port wires and a 4 ps guard) | `make views-check` on views written at 79e912a from run G ECO 2 and lane r11 (runs, Liberty views against flat port timing) |
-| Stations where the bus plan puts them | every station in its box | S3, S4 and O1 of every lane beside its pins, O2 in the strip; hop table in the bus plan, section 6 | `make bus-report` on run G ECO 2 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run SIGNOFF PASS | 1.1 build so, 98a51c9; release run at dd803bc |
+| Lane setup at SS and hold at FF, extracted, both modes | 0 ps | +11.9 ps, +12.1 ps | 1.1 build so, 98a51c9 |
+| Lane static IR drop | at most 0.8% | 0.64% VDD, 0.57% VSS | 1.1 build so, 98a51c9 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS | 1.1 build so, 98a51c9; release run at dd803bc |
+| Top setup at SS and hold at FF, extracted, both modes | 0 ps | +23.0 ps, +10.3 ps | 1.1 build so, 98a51c9 |
+| Top static IR drop | at most 2.2% | 0.85% VDD, 0.96% VSS | 1.1 build so, 98a51c9 |
+| Top clock-pin slew at TT, port skew | slew at most 60 ps, port skew at most 50 ps | 32.5 ps, 10.3 ps (FF; 9.3 ps at SS) | 1.1 build so, 98a51c9 |
+| Top DRC (ASAP7: no class beyond a stock block's), LVS, routing | none | 0 markers in the 148 windows drawn, LVS and routing pass; 0 markers in 269 of the 738 windows over three draws | 1.1 build so, 98a51c9; seeds 2 and 3 on run H's GDS (runs, Clean rebuilds and release runs of each version, section 5.2) |
+| Flat timing across both levels, mode func | 0 ps | +11.9 ps setup at SS, +11.4 ps hold at FF, every register clocked; ports counted from the spine's registers as in sign-off (566.5 ps at SS): +170.8 ps in and +259.4 ps out at SS, +24.9 and +51.0 ps hold at FF; counted from every register (580.9 ps): +149.9 and +280.3 ps, +47.7 and +28.2 ps | `make flat-timing` in the 1.1 build, 98a51c9 |
+| Flat timing across both levels, mode shift | 0 ps | +3,323.5 ps setup at SS, +11.4 ps hold at FF, every register clocked | `make flat-timing-shift` in the 1.1 build, 98a51c9 |
+| Liberty views against flat timing | no port group optimistic, at most about 10 ps pessimistic | PASS at both levels: 0 of 3,804 cluster and 0 of 6,144 lane pin checks optimistic; view minus flat -9.3 to -2.1 ps at the cluster, -7.9 to -0.6 ps at the lanes (views with transition tables, port wires and a 4 ps guard) | `make views-check` in the 1.1 build, 98a51c9 (runs, Liberty views against flat port timing) |
+| Stations where the bus plan puts them | every station in its box | S3, S4 and O1 of every lane beside its pins, O2 in the strip; hop table in the bus plan, section 6 | `make bus-report` on run H with its ECO and its sign-off, the same layout and figures as the 1.1 build |
 | Throughput | 1 symbol per cycle per lane | 1.0 | bench workload, every so run |
-| Lane size | about 24,000 cells, ceiling 48,000 | 19,340 after synthesis | lane r11 so |
-| Spine size | about 15,000 cells, ceiling 30,000 | 17,935 after synthesis, 24,342 placed with repair and hold buffers | run G so |
-| Cluster size | about 207,000 cells | 172,655 after synthesis | lane r11 so, run G so |
-| Partition utilisation | 52% | 52.2% routed | lane r11 so |
-| SLVT share | at most 28% at each level | 0% in the lane and in the spine | `make slvt-share` on run G and lane r11 |
-| Spine latency | at most 5 cycles each way, equal on all lanes | 4 in and 4 out on every lane, routed netlist | `make spine-latency` on run G |
-| Scan | every register on a chain | 4 chains through lanes 0 to 7 and then 518 spine flops each, flushed | `make scan-flush-top scan-flush-lane` on run G and lane r11 |
-| Coverage | 90% of lines and branches | 100% and 100% | run G so |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | run G so |
-| Power at 1.0 GHz, workload | | 49.8 mW a lane, 411 mW the cluster (estimate, typical SRAM views) | lane r11 so, run G ECO 2 so |
+| Lane size | about 24,000 cells, ceiling 48,000 | 19,340 after synthesis, 19,672 logic cells routed | 1.1 build so; `make slvt-share` |
+| Spine size | about 15,000 cells, ceiling 30,000 | 17,935 after synthesis, 20,914 logic cells routed with repair and hold buffers | 1.1 build so; `make slvt-share` |
+| Cluster size | about 207,000 cells | 172,655 after synthesis | 1.1 build so |
+| Partition utilisation | 52% | 52.2% routed | 1.1 build so |
+| SLVT share | at most 28% at each level | 0% in the lane and in the spine | `make slvt-share` in the 1.1 build |
+| Spine latency | at most 5 cycles each way, equal on all lanes | 4 in and 4 out on every lane, routed netlist | `make spine-latency` in the 1.1 build |
+| Scan | every register on a chain | 4 chains through lanes 0 to 7 and then 518 spine flops each, flushed | `make scan-flush-top scan-flush-lane` in the 1.1 build |
+| Coverage | 90% of lines and branches | 100% and 100% | 1.1 build so |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 1.1 build so |
+| Power at 1.0 GHz, workload | | 49.8 mW a lane, 411.1 mW the cluster (estimate, typical SRAM views) | 1.1 build so |
 
 The number of lanes stays at 8. Eight lanes give 172,655 cells after
 synthesis; four would give about 87,000, so eight come nearer the
@@ -73,7 +75,7 @@ by its commit.
 | Release | Commit | Tag | Record |
 |---|---|---|---|
 | 1.0 | 2d84c38 | `v1.0` | runs, Clean rebuilds and release runs of each version, sections 1 to 4 |
-| 1.1 | not yet made | | runs, Clean rebuilds and release runs of each version, section 5 |
+| 1.1 | dd803bc (its `make signoff` ran at 98a51c9) | none made | runs, Clean rebuilds and release runs of each version, sections 5 and 6 |
 
 **Release 1.0** (commit 2d84c38) was signed off on a clean rebuild: `make
 signoff` from a clean clone of commit 562c345 at 6 threads (run C) rebuilt
@@ -114,12 +116,17 @@ and the lane's layout are unchanged.
   touched nets on top of the flow's wires stopped in run H with pins
   that had lost their access points (DRT-1231) on nets the ECO had not
   touched (runs, Top run H, sections 2 and 3).
+- The top is laid out on the corrected lane views. Against release 1.0
+  (run F), setup at SS is +23.0 ps (+24.9 ps) and hold at FF +10.3 ps
+  (+15.2 ps). The worst hold path runs between two spine registers of
+  lane 2 (scaler to pair station), where the views' guard does not act;
+  why its margin is 4.9 ps below 1.0's was not studied.
 
-**Release 1.1** is not made yet. Its release run, one `make signoff` from
-an empty build folder on the release commit followed by `signoff run
---release` at both levels, has not been run (open items). The figures above come from lane run r11 and top run
-G, which were laid out from an empty build folder by separate stage
-targets, each named with its commit.
+**Release 1.1** (commit dd803bc) was signed off on a clean rebuild:
+`make signoff` from an empty build folder in a clean clone of commit
+98a51c9 at 8 threads passed every step in 4 h 48 min, and `signoff run
+--release` gave SIGNOFF PASS at both levels on that build at dd803bc.
+The figures above come from that build.
 
 ## Using it
 
@@ -161,7 +168,7 @@ Other targets:
 | `signoff run signoff/siso_lane.toml`, then `signoff/siso_cluster.toml` | the sign-off of each level |
 | `make views-check`, `make views-check-bad` | the Liberty views of both levels against flat timing, every port group, setup and hold, at SS, TT and FF, modes func and shift; and the same check on the views as the writer left them, where it must fail |
 | `make bus-report BUS_RUN=NAME` | the bus plan's tables of stations, hops and layers in `doc/generated/`, from the routed top and its sign-off run |
-| `make signoff` | both levels from the checkout to GDS with the top ECO, both sign-off runs, every own check, flat timing in both modes, the hand-off views and the views check, at a fixed thread count (`SIGNOFF_CORES`, 8), with one verdict line each in `build/signoff_logs/verdicts.txt`; from an empty build folder it took 4 h 51 min at 8 threads on commit 2a9d3d3 |
+| `make signoff` | both levels from the checkout to GDS with the top ECO, both sign-off runs, every own check, flat timing in both modes, the hand-off views and the views check, at a fixed thread count (`SIGNOFF_CORES`, 8), with one verdict line each in `build/signoff_logs/verdicts.txt`; from an empty build folder it took 4 h 48 min at 8 threads on commit 98a51c9 (release 1.1), and 4 h 51 min on 2a9d3d3 (release 1.0) |
 
 Stages rerun only when the content of their inputs changes. A stage's
 stamp hashes the level's settings and constraints, the stage's own
@@ -207,22 +214,6 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
 
 ## Open items
 
-- Release 1.1 has not been made. Its release run, one `make signoff`
-  from an empty build folder on the release commit and then `signoff run
-  --release` at both levels, is the next work; the figures above come
-  from separate stage runs of this work (lane r11, top run G). The views
-  of commit 79e912a change the lane's timing views, which every top stage
-  reads, so the top of the release build is laid out afresh on them. Run
-  H lays the top out on them in the build of r11 and G (runs, Top run H);
-  its ECO stops on DRT-1231, a pin without access point on a net it
-  had not touched. The retry of commits 9c258b1 and 9c49250 removes that
-  net's wires and routes again, and in run H the next flop of the same
-  clip station then lost its access point; the run was stopped with no
-  routed ECO (runs, Top run H, section 2). The release run's top ECO
-  will meet the same unless the cause is found first. Expect the release run to take about 5.5 hours at 8
-  threads: layout stages as in run H, the views written once a level
-  (about 5 minutes for the lane and 20 for the cluster), and the views
-  check (about 12 minutes).
 - The top ECO does not limit detailed routing to the nets it touches.
   OpenROAD's `detailed_route` takes no net list and no region, so every
   iteration visits the whole die (run G's first ECO: 49 min 35 s for
@@ -232,13 +223,14 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
 - The Liberty views pass `make views-check` with a guard of 4 ps, which
   covers what the abstraction leaves out (the input pin as one lumped
   capacitance, tables read between their points): without it the lane's
-  views were up to 3.6 ps optimistic. The guard rests on one pair of
-  layouts (run G, lane r11), and the views check judges each new one
+  views were up to 3.6 ps optimistic. The guard rests on two top layouts
+  (runs G and H, with lane r11), and the views check judges each new one
   (runs, Liberty views against flat port timing, section 3.4).
-- A second `make signoff` in a built folder has not been timed. Rerunning
-  `make lane-final lane-views top-final top-eco` on the build of lane r11
-  and run G rewrote the lane's views and ran no layout stage
-  (runs, Clean rebuilds and release runs of each version, section 5).
+- A second `make signoff` in the release build folder, at 98a51c9,
+  reran no layout stage: its lane-layout and top-layout steps ended in
+  under a minute, with the views kept and every database untouched
+  (runs, Clean rebuilds and release runs of each version, section 6.3).
+  Its later steps had not ended at this commit.
 - `make checks` without database arguments takes each level's newest
   stage database by file date. After a stage has rerun with the same
   results, its database is newer than the later ones, and the checks
@@ -253,8 +245,14 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
   where the copy held run G's constraints until `make top-views` renewed
   it; an empty build folder is not affected.
 - The sign-off's DRC deck judges a sample of 10 um windows: 60 of the
-  lane's 72 in seven draws, and 148 of the top's 738 in one
-  (runs, Clean rebuilds and release runs of each version, section 5).
+  lane's 72 in seven draws, and 269 of the top's 738 in three; 469 of
+  the top's windows have not been judged in any draw (runs, Clean
+  rebuilds and release runs of each version, section 5.2).
+- The worst hold path of the top (+10.3 ps at FF) lies between two spine
+  registers of lane 2, 4.9 ps below release 1.0's; the cause was not
+  studied.
+- CI last ran on commit 79e912a (11 of 11 passed). Later commits change
+  the ECO script, which CI does not run, the pending list and records.
 - Own checks leave out: timing in the spine-latency simulation (cycle
   counts only); in the bus report, scan and test nets shared by lanes are
   counted in each lane, a hop's wire length includes the whole of every
