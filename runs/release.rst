@@ -305,3 +305,11 @@ databases kept their dates (the lane's 23:53, the top ECO's 02:07).
    top-layout: PASS (0 min)
 
 The later steps of this second run had not ended at this commit.
+
+6.4 CI
+------
+
+CI (``.ci/run``, which calls ``make ci``) ran in a fresh clone of
+commit 8f2964a (the release records on dd803bc) with an empty home
+folder at 4 threads, beside the second ``make signoff``, and passed 11
+of 11 steps in 27 minutes.

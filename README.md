@@ -181,7 +181,9 @@ running anything.
 
 The generated files in `doc/generated/` come from `flow/scripts/pin_table.py`,
 `bus_report.py` and `boundary_table.py` on the final databases and the
-flat timing run.
+flat timing run. In this version the pin and bus tables come from run
+H's ECO database and sign-off, whose database is the release build's,
+and the boundary tables from the release build's flat timing.
 
 ## Documents
 
@@ -251,8 +253,7 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
 - The worst hold path of the top (+10.3 ps at FF) lies between two spine
   registers of lane 2, 4.9 ps below release 1.0's; the cause was not
   studied.
-- CI last ran on commit 79e912a (11 of 11 passed). Later commits change
-  the ECO script, which CI does not run, the pending list and records.
+
 - Own checks leave out: timing in the spine-latency simulation (cycle
   counts only); in the bus report, scan and test nets shared by lanes are
   counted in each lane, a hop's wire length includes the whole of every
