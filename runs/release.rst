@@ -300,11 +300,25 @@ databases kept their dates (the lane's 23:53, the top ECO's 02:07).
 
 .. code-block:: text
 
+   === verdicts (commit 98a51c9, 8 threads)
    lane-layout: PASS (0 min)
    siso_lane: SIGNOFF PASS (8 min)
    top-layout: PASS (0 min)
+   siso_cluster: SIGNOFF PASS (27 min)
+   scan-flush-lane: PASS (1 min)
+   scan-flush-top: PASS (7 min)
+   fourstate: PASS (0 min)
+   slvt-share: PASS (0 min)
+   partition-geometry: PASS (0 min)
+   spine-latency: PASS (0 min)
+   flat-timing-func: PASS (4 min)
+   flat-timing-shift: PASS (4 min)
+   handoff: PASS (3 min)
+   views-check: PASS (6 min)
 
-The later steps of this second run had not ended at this commit.
+It ended at 04:33 UTC, after 64 minutes; CI ran beside it (section
+6.4). The hand-off kept both levels' views, whose inputs had not
+changed.
 
 6.4 CI
 ------

@@ -232,7 +232,8 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
   reran no layout stage: its lane-layout and top-layout steps ended in
   under a minute, with the views kept and every database untouched
   (runs, Clean rebuilds and release runs of each version, section 6.3).
-  Its later steps had not ended at this commit.
+  The whole second run passed every step in 64 min, its sign-off runs,
+  checks, hand-off and views check included.
 - `make checks` without database arguments takes each level's newest
   stage database by file date. After a stage has rerun with the same
   results, its database is newer than the later ones, and the checks
