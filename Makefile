@@ -3,16 +3,18 @@
 # Lane partition flow stages and checks
 # ===========================================================================
 
+include flow/grade.mk
+
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 8
 FLOW_VARIANT ?= base
 
-LANE_BUILD   ?= $(CURDIR)/build/siso_lane
+LANE_BUILD   ?= $(GRADE_BUILD)/siso_lane
 LANE_RESULTS  = $(LANE_BUILD)/results/asap7/siso_lane/$(FLOW_VARIANT)
 LANE_STAMPS   = $(LANE_BUILD)/stamps/$(FLOW_VARIANT)
-LANE_CONFIG   = $(CURDIR)/flow/siso_lane/config.mk
-LANE_SIGNOFF ?= signoff/siso_lane.toml
-LANE_RTL     ?= $(sort $(wildcard rtl/lane/*.sv)) rtl/common/siso_clock_gate.sv
+LANE_CONFIG   = $(CURDIR)/flow/$(LANE_NAME)/config.mk
+LANE_SIGNOFF ?= signoff/$(LANE_NAME).toml
+LANE_RTL     ?= $(GRADE_LANE_RTL)
 
 # DFFHQx4 has no scan twin, so synthesis maps every flop to DFFHQN and the
 # floorplan swaps those for SDFH. Unlike the platform's list, this one
@@ -21,13 +23,18 @@ LANE_RTL     ?= $(sort $(wildcard rtl/lane/*.sv)) rtl/common/siso_clock_gate.sv
 # the command line.
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) \
+# Grade g12 maps to RVT and LVT as g10 does. Repair then swaps cells on
+# failing paths to SLVT, so that SLVT goes only where a path needs it.
+LANE_SYNTH_DONT_USE = $(LANE_DONT_USE) $(if $(GRADE_TAG),*_ASAP7_75t_SL)
+
+ORFS_COMMON = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(LANE_CONFIG) \
   WORK_HOME=$(LANE_BUILD) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS="$(LANE_DONT_USE)" \
   VERILOG_FILES="$(abspath $(LANE_RTL))"
+ORFS       = $(ORFS_COMMON) DONT_USE_CELLS="$(LANE_DONT_USE)"
+ORFS_SYNTH = $(ORFS_COMMON) DONT_USE_CELLS="$(LANE_SYNTH_DONT_USE)"
 
 # ---------------------------------------------------------------------------
 # Input stamps
@@ -40,11 +47,14 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 # The stages run the flow's do- targets, which skip its date checks.
 # Settings given on the command line are not hashed: give such a trial a
 # FLOW_VARIANT of its own.
-LANE_LEVEL_INPUTS     = flow/siso_lane/config.mk constraints/siso_lane_flow.sdc
+LANE_LEVEL_INPUTS     = flow/siso_lane/config.mk $(if $(GRADE_TAG),flow/$(LANE_NAME)/config.mk) \
+                        constraints/$(LANE_NAME)_flow.sdc
 lane_results          = $(foreach suffix,odb sdc,$(LANE_RESULTS)/$(1).$(suffix))
 
 LANE_SYNTH_INPUTS     = $(LANE_RTL)
-LANE_FLOORPLAN_INPUTS = $(addprefix flow/scripts/,lane_outline.tcl lane_pins.tcl lane_scan_swap.tcl lane_macros.tcl lane_pdn.tcl) \
+LANE_OUTLINE_SCRIPT   = $(if $(GRADE_TAG),,lane_outline.tcl)
+LANE_FLOORPLAN_INPUTS = $(addprefix flow/scripts/,$(LANE_OUTLINE_SCRIPT) lane_pins.tcl lane_scan_swap.tcl lane_macros.tcl \
+                          lane_pdn$(GRADE_TAG).tcl) \
                         $(call lane_results,1_synth)
 LANE_PLACE_INPUTS     = flow/scripts/lane_scan_stitch.tcl flow/scripts/lane_place_repair.tcl \
                         $(call lane_results,2_floorplan)
@@ -95,10 +105,10 @@ lane-final:     $(LANE_STAMPS)/final.done
 # Canonical RTL, Yosys netlist, and the database with its constraints
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.sha
 	rm -f $@
-	$(ORFS) clean_synth
-	$(ORFS) do-yosys-canonicalize
-	$(ORFS) do-yosys
-	$(ORFS) do-1_synth
+	$(ORFS_SYNTH) clean_synth
+	$(ORFS_SYNTH) do-yosys-canonicalize
+	$(ORFS_SYNTH) do-yosys
+	$(ORFS_SYNTH) do-1_synth
 	cp $< $@
 
 $(LANE_STAMPS)/floorplan.done: $(LANE_STAMPS)/floorplan.sha $(call lane_before,synth)

@@ -4,24 +4,23 @@
 # ===========================================================================
 
 CHECKS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(CHECKS_ROOT)/flow/grade.mk
+
 CHECKS_DIR      = $(CHECKS_ROOT)/checks
-CHECKS_BUILD   ?= $(CHECKS_ROOT)/build/checks
+CHECKS_BUILD   ?= $(GRADE_BUILD)/checks
 CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads 1
 
-CHECKS_LANE_RESULTS ?= $(CHECKS_ROOT)/build/siso_lane/results/asap7/siso_lane/base
-CHECKS_TOP_RESULTS  ?= $(CHECKS_ROOT)/build/siso_cluster/results/asap7/siso_cluster/base
+CHECKS_LANE_RESULTS ?= $(GRADE_BUILD)/siso_lane/results/asap7/siso_lane/base
+CHECKS_TOP_RESULTS  ?= $(GRADE_BUILD)/siso_cluster/results/asap7/siso_cluster/base
 
-# The newest stage database of each level. A rerun of an early stage
-# leaves the later ones of the run before, so the stage's name alone can
-# pick a stale one. A level with none names its placed database, so that
-# the check fails on the missing file.
-CHECKS_STAGES    = 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
-checks_stage_dbs = $(wildcard $(addprefix $(1)/,$(CHECKS_STAGES)))
-checks_newest    = $(firstword $(if $(call checks_stage_dbs,$(1)),$(shell ls -t $(call checks_stage_dbs,$(1)))) $(1)/3_place.odb)
-CHECKS_LANE_ODB ?= $(call checks_newest,$(CHECKS_LANE_RESULTS))
-CHECKS_TOP_ODB  ?= $(call checks_newest,$(CHECKS_TOP_RESULTS))
+# The checks read the final databases by name: the lane's and the top's
+# after its ECO. File dates do not choose them, since a stage that reruns
+# keeps the later results of the run before. An earlier stage can be
+# named on the command line, and a missing database fails the check.
+CHECKS_LANE_ODB ?= $(CHECKS_LANE_RESULTS)/6_final.odb
+CHECKS_TOP_ODB  ?= $(GRADE_BUILD)/siso_cluster/results/asap7/siso_cluster/eco/6_final.odb
 CHECKS_TOP_SYNTH ?= $(CHECKS_TOP_RESULTS)/1_2_yosys.v
-CHECKS_TOP_FINAL ?= $(CHECKS_ROOT)/build/siso_cluster/results/asap7/siso_cluster/eco/6_final.v
+CHECKS_TOP_FINAL ?= $(GRADE_BUILD)/siso_cluster/results/asap7/siso_cluster/eco/6_final.v
 
 CHECKS_ALL = scan-flush-lane scan-flush-top slvt-share partition-geometry spine-latency
 

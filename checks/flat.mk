@@ -4,10 +4,12 @@
 # ===========================================================================
 
 FLAT_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-FLAT_BUILD    ?= $(FLAT_ROOT)/build/flat
-FLAT_TOP_OUT  ?= $(FLAT_ROOT)/build/signoff/siso_cluster
-FLAT_LANE_OUT ?= $(FLAT_ROOT)/build/signoff/siso_lane
-FLAT_SDC      ?= $(FLAT_ROOT)/constraints/siso_cluster.sdc
+include $(FLAT_ROOT)/flow/grade.mk
+
+FLAT_BUILD    ?= $(GRADE_BUILD)/flat
+FLAT_TOP_OUT  ?= $(FLAT_ROOT)/build/signoff/$(CLUSTER_NAME)
+FLAT_LANE_OUT ?= $(FLAT_ROOT)/build/signoff/$(LANE_NAME)
+FLAT_SDC      ?= $(FLAT_ROOT)/constraints/$(CLUSTER_NAME).sdc
 
 # Four sessions, one for each corner and port reference, run side by side
 # on one thread each.

@@ -4,12 +4,14 @@
 # ===========================================================================
 
 VIEWS_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-VIEWS_BUILD      ?= $(VIEWS_ROOT)/build/views_check
-VIEWS_TOP_OUT    ?= $(VIEWS_ROOT)/build/signoff/siso_cluster
-VIEWS_LANE_OUT   ?= $(VIEWS_ROOT)/build/signoff/siso_lane
-VIEWS_SDC        ?= $(VIEWS_ROOT)/constraints/siso_cluster.sdc
-VIEWS_CLUSTER_DIR ?= $(or $(CLUSTER_VIEWS),$(VIEWS_ROOT)/build/siso_cluster/views)
-VIEWS_LANE_DIR    ?= $(or $(LANE_VIEWS),$(VIEWS_ROOT)/build/siso_lane/views)
+include $(VIEWS_ROOT)/flow/grade.mk
+
+VIEWS_BUILD      ?= $(GRADE_BUILD)/views_check
+VIEWS_TOP_OUT    ?= $(VIEWS_ROOT)/build/signoff/$(CLUSTER_NAME)
+VIEWS_LANE_OUT   ?= $(VIEWS_ROOT)/build/signoff/$(LANE_NAME)
+VIEWS_SDC        ?= $(VIEWS_ROOT)/constraints/$(CLUSTER_NAME).sdc
+VIEWS_CLUSTER_DIR ?= $(or $(CLUSTER_VIEWS),$(GRADE_BUILD)/siso_cluster/views)
+VIEWS_LANE_DIR    ?= $(or $(LANE_VIEWS),$(GRADE_BUILD)/siso_lane/views)
 VIEWS_JOBS       ?= 6
 
 # The views as write_timing_model left them, kept aside by the view scripts

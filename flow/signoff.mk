@@ -8,13 +8,13 @@
 # own checks, and ends with one verdict line for each. Every stage runs at
 # SIGNOFF_CORES threads, so that a rerun repeats.
 SIGNOFF_CORES ?= 8
-SIGNOFF_LOGS  ?= $(CURDIR)/build/signoff_logs
+SIGNOFF_LOGS  ?= $(GRADE_BUILD)/signoff_logs
 
 SIGNOFF_STEPS = \
   "lane-layout"         "$(MAKE) --no-print-directory lane-final lane-views NUM_CORES=$(SIGNOFF_CORES)" \
-  "siso_lane"           "signoff run signoff/siso_lane.toml" \
+  "$(LANE_NAME)"         "signoff run signoff/$(LANE_NAME).toml" \
   "top-layout"          "$(MAKE) --no-print-directory top-final top-eco NUM_CORES=$(SIGNOFF_CORES)" \
-  "siso_cluster"        "signoff run signoff/siso_cluster.toml" \
+  "$(CLUSTER_NAME)"      "signoff run signoff/$(CLUSTER_NAME).toml" \
   "scan-flush-lane"     "$(MAKE) --no-print-directory -f checks/checks.mk scan-flush-lane CHECKS_LANE_ODB=$(LANE_RESULTS)/6_final.odb" \
   "scan-flush-top"      "$(MAKE) --no-print-directory -f checks/checks.mk scan-flush-top CHECKS_LANE_ODB=$(LANE_RESULTS)/6_final.odb CHECKS_TOP_ODB=$(CLUSTER_ECO_RESULTS)/6_final.odb" \
   "fourstate"           "$(MAKE) --no-print-directory fourstate" \
@@ -39,12 +39,12 @@ signoff:
 	  tail -n 3 $(SIGNOFF_LOGS)/$$name.log; \
 	  minutes=$$(( ($$(date +%s) - start) / 60 )); \
 	  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
-	  case $$name in siso_lane|siso_cluster) \
+	  case $$name in $(LANE_NAME)|$(CLUSTER_NAME)) \
 	    result=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$$name.log | tail -n 1); \
 	    test -n "$$result" || result="SIGNOFF ERROR (no verdict)";; \
 	  esac; \
 	  echo "$$name: $$result ($$minutes min)" >> $(SIGNOFF_LOGS)/verdicts.txt; \
 	done; \
-	echo "=== verdicts (commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), $(SIGNOFF_CORES) threads)"; \
+	echo "=== verdicts (commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), grade $(GRADE), $(SIGNOFF_CORES) threads)"; \
 	cat $(SIGNOFF_LOGS)/verdicts.txt; \
 	! grep -v -e ': PASS' -e ': SIGNOFF PASS' $(SIGNOFF_LOGS)/verdicts.txt > /dev/null

@@ -4,7 +4,9 @@
 # ===========================================================================
 
 CLUSTER_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-CLUSTER_BUILD    ?= $(CLUSTER_ROOT)/build/siso_cluster
+include $(CLUSTER_ROOT)/flow/grade.mk
+
+CLUSTER_BUILD    ?= $(GRADE_BUILD)/siso_cluster
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 4
 
@@ -12,8 +14,8 @@ NUM_CORES    ?= 4
 # Lane views
 # ---------------------------------------------------------------------------
 
-LANE_BUILD   ?= $(CLUSTER_ROOT)/build/siso_lane
-LANE_CONFIG  ?= $(CLUSTER_ROOT)/flow/siso_lane/config.mk
+LANE_BUILD   ?= $(GRADE_BUILD)/siso_lane
+LANE_CONFIG  ?= $(CLUSTER_ROOT)/flow/$(LANE_NAME)/config.mk
 LANE_VIEWS   ?= $(CLUSTER_BUILD)/lane_views
 LANE_ODB     ?= $(firstword $(foreach stage,6_final 5_route 4_cts 3_place,$(wildcard $(LANE_BUILD)/results/asap7/siso_lane/*/$(stage).odb)))
 LANE_STAGE    = $(basename $(notdir $(LANE_ODB)))
@@ -42,11 +44,18 @@ else
 TOP_LANE_VIEWS   ?= $(LANE_VIEWS)
 endif
 
+CLUSTER_CONFIG      = $(CLUSTER_ROOT)/flow/$(CLUSTER_NAME)/config.mk
+CLUSTER_RTL         = $(addprefix $(CLUSTER_ROOT)/,$(GRADE_CLUSTER_RTL))
+CLUSTER_ORFS_COMMON = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CLUSTER_CONFIG) VERILOG_FILES="$(CLUSTER_RTL)" \
+                      WORK_HOME=$(CLUSTER_BUILD) NUM_CORES=$(NUM_CORES) LANE_VIEWS=$(TOP_LANE_VIEWS)
+
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has
 # no scan twin. SDF* stays free, so that repair can size the scan flops.
-CLUSTER_ORFS      = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CLUSTER_ROOT)/flow/siso_cluster/config.mk \
-                WORK_HOME=$(CLUSTER_BUILD) NUM_CORES=$(NUM_CORES) LANE_VIEWS=$(TOP_LANE_VIEWS) \
-                DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*"
+# As in the lane, grade g12 synthesizes without SLVT.
+CLUSTER_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+CLUSTER_ORFS        = $(CLUSTER_ORFS_COMMON) DONT_USE_CELLS="$(CLUSTER_DONT_USE)"
+CLUSTER_SYNTH_ORFS  = $(CLUSTER_ORFS_COMMON) DONT_USE_CELLS="$(CLUSTER_DONT_USE) $(if $(GRADE_TAG),*_ASAP7_75t_SL)"
+
 CLUSTER_RESULTS   = $(CLUSTER_BUILD)/results/asap7/siso_cluster/base
 CLUSTER_STAMPS    = $(CLUSTER_BUILD)/stamps
 CLUSTER_FLOW      = $(CLUSTER_ROOT)/flow/siso_cluster
@@ -66,9 +75,8 @@ CLUSTER_GDS_ARGS  = $(if $(LANE_GDS),ADDITIONAL_GDS=$(LANE_GDS) GDS_ALLOW_EMPTY=
 # scripts and the results of the stage before. Every stage reads the lane's
 # abstract and timing views. The GDS and SPEF files carry the date they
 # were written, so the database they come from is hashed in their place.
-CLUSTER_RTL              = $(CLUSTER_ROOT)/rtl/siso_cluster.sv $(sort $(wildcard $(CLUSTER_ROOT)/rtl/spine/*.sv)) \
-                           $(sort $(wildcard $(CLUSTER_ROOT)/rtl/common/*.sv))
-CLUSTER_LEVEL_INPUTS     = $(CLUSTER_FLOW)/config.mk $(CLUSTER_ROOT)/constraints/siso_cluster_flow.sdc \
+CLUSTER_LEVEL_INPUTS     = $(CLUSTER_FLOW)/config.mk $(if $(GRADE_TAG),$(CLUSTER_CONFIG)) \
+                           $(CLUSTER_ROOT)/constraints/$(CLUSTER_NAME)_flow.sdc \
                            $(addprefix $(TOP_LANE_VIEWS)/siso_lane,.lef _slow.lib _fast.lib)
 cluster_results          = $(foreach suffix,odb sdc,$(CLUSTER_RESULTS)/$(1).$(suffix))
 
@@ -119,10 +127,10 @@ top-final:     $(CLUSTER_STAMPS)/final.done
 $(CLUSTER_STAMPS)/synth.done: $(CLUSTER_STAMPS)/synth.sha
 	@test -f $(TOP_LANE_VIEWS)/siso_lane.lef || { echo "no lane views in $(TOP_LANE_VIEWS): make top-lane-views"; exit 1; }
 	rm -f $@
-	$(CLUSTER_ORFS) clean_synth
-	$(CLUSTER_ORFS) do-yosys-canonicalize
-	$(CLUSTER_ORFS) do-yosys
-	$(CLUSTER_ORFS) do-1_synth
+	$(CLUSTER_SYNTH_ORFS) clean_synth
+	$(CLUSTER_SYNTH_ORFS) do-yosys-canonicalize
+	$(CLUSTER_SYNTH_ORFS) do-yosys
+	$(CLUSTER_SYNTH_ORFS) do-1_synth
 	cp $< $@
 
 $(CLUSTER_STAMPS)/floorplan.done: $(CLUSTER_STAMPS)/floorplan.sha $(call cluster_before,synth)
@@ -192,10 +200,13 @@ $(CLUSTER_STAMPS)/eco.done: $(CLUSTER_STAMPS)/eco.sha $(call cluster_before,fina
 
 # The ECO run gives the fill stage's constraints but no 6_final.sdc. The
 # flow's own finish makes that file as a plain copy, and so does this rule.
+# It compares content, since the ECO copies its constraints with their old
+# date and a date rule then keeps a stale copy.
 CLUSTER_ECO_RESULTS = $(CLUSTER_BUILD)/results/asap7/siso_cluster/eco
 
-$(CLUSTER_ECO_RESULTS)/6_final.sdc: $(CLUSTER_ECO_RESULTS)/6_1_fill.sdc
-	cp $< $@
+$(CLUSTER_ECO_RESULTS)/6_final.sdc: FORCE
+	@test -f $(CLUSTER_ECO_RESULTS)/6_1_fill.sdc || { echo "no ECO constraints in $(CLUSTER_ECO_RESULTS): make top-eco"; exit 1; }
+	@cmp -s $(CLUSTER_ECO_RESULTS)/6_1_fill.sdc $@ || cp $(CLUSTER_ECO_RESULTS)/6_1_fill.sdc $@
 
 # Each Liberty view comes from a session of its own with one corner and
 # the lanes' view of that corner loaded. The views are written aside and
@@ -207,7 +218,7 @@ CLUSTER_VIEW_RUN   = $(CLUSTER_ORFS) FLOW_VARIANT=eco CORNERS= RUN_SCRIPT=$(CLUS
 
 # As the lane's, the views are written again only when the content of
 # what they read changes, the lanes' views included.
-CLUSTER_VIEW_INPUTS = $(CLUSTER_ROOT)/flow/siso_cluster/config.mk $(CLUSTER_ROOT)/flow/scripts/top_views.tcl \
+CLUSTER_VIEW_INPUTS = $(CLUSTER_FLOW)/config.mk $(if $(GRADE_TAG),$(CLUSTER_CONFIG)) $(CLUSTER_ROOT)/flow/scripts/top_views.tcl \
                       $(CLUSTER_ROOT)/flow/scripts/views_correct.tcl \
                       $(foreach suffix,odb sdc spef,$(CLUSTER_ECO_RESULTS)/6_final.$(suffix)) \
                       $(foreach view,slow typical fast,$(TOP_LANE_VIEWS)/siso_lane_$(view).lib)
@@ -241,11 +252,11 @@ CLUSTER_CHECK_ODB ?= $(CLUSTER_RESULTS)/3_place.odb
 
 top-check:
 	TOP_ODB=$(CLUSTER_CHECK_ODB) TOP_PIN_LIST=$(CLUSTER_ROOT)/constraints/siso_cluster_pins.tcl \
-	TOP_SPINE_WIDTH=$$(awk '$$2 == "TOP_SPINE_WIDTH" {print $$4}' $(CLUSTER_ROOT)/flow/siso_cluster/config.mk) \
+	TOP_SPINE_WIDTH=$$(awk '$$2 == "TOP_SPINE_WIDTH" {print $$4}' $(CLUSTER_FLOW)/config.mk) \
 	openroad -exit -no_init -no_splash -threads 1 $(CLUSTER_ROOT)/flow/check_top_floorplan.tcl
 
 CLUSTER_PICTURE_STAGE ?= 3_place
-CLUSTER_PICTURE       ?= $(CLUSTER_ROOT)/build/top_scratch/siso_cluster_$(CLUSTER_PICTURE_STAGE).png
+CLUSTER_PICTURE       ?= $(GRADE_BUILD)/top_scratch/$(CLUSTER_NAME)_$(CLUSTER_PICTURE_STAGE).png
 
 top-picture:
 	$(CLUSTER_ORFS) RUN_SCRIPT=$(CLUSTER_ROOT)/flow/siso_cluster/picture.tcl RUN_LOG_NAME_STEM=$(CLUSTER_PICTURE_STAGE)_picture \

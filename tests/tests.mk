@@ -4,7 +4,7 @@
 # ===========================================================================
 
 FOURSTATE_RTL   ?= rtl
-FOURSTATE_BUILD ?= build/fourstate
+FOURSTATE_BUILD ?= $(GRADE_BUILD)/fourstate
 
 .PHONY: fourstate
 
