@@ -86,3 +86,30 @@ positive, and the smallest margins are the test inputs of lane 0
 .. include:: generated/boundary_func.rst
 
 .. include:: generated/boundary_shift.rst
+
+5. Grade g12
+============
+
+At 833 ps the cluster's port budgets keep their absolute values in mode
+``func`` (input 400 ps, output 450 ps), since the phase-recovery block
+and the channel to the FEC do not get faster with the clock. The
+partition keeps the rule of section 3, half the period on each side of
+the boundary, counted from the mean clock arrival at the lane's
+registers, so each side has 416.5 ps.
+
+=================================  ==================  ==================
+Partition ports, grade g12         Input delay (ps)    Output delay (ps)
+=================================  ==================  ==================
+``in_*``, ``rst_n``, test inputs   -20 to 416.5        n/a
+``out_*``, ``scan_out``            n/a                 -20 to 416.5
+=================================  ==================  ==================
+
+On the lane's side every boundary path runs between a pin and a register
+beside it, and on the spine's side between the pin and a lane or clip
+station beside the edge, so both sides are short and take the 167 ps
+that the period loses from their slack. The minimums stay at -20 ps,
+because hold does not change with the period. As in grade g10, the
+lane's flow builds against a tighter maximum of 60% of the period
+(500 ps) for the spine, and mode ``shift`` keeps the fractions of its
+10 ns period. The margins of each lane instance in grade g12 come from
+the grade's flat timing check, as in section 4.

@@ -141,6 +141,15 @@ output delay and the wire, so the hops of row 0 and the station-to-pin
 hops take hold buffers. The long outbound hop gains the same 30 ps for
 hold.
 
+In grade g12 the period is 833 ps and the hop budget at SS comes to
+about 690 ps by the same count. The longest hop (348 um, about 165 ps on
+M5 with repeaters) still leaves about 500 ps, and the worst hop of
+release 1.1 (lane 4, S2 to S3, +492.7 ps at 1000 ps) keeps about 325 ps.
+Setup therefore binds no hop in either grade, and every lane keeps four
+spine cycles each way, with the stations where section 3 puts them.
+Hold at FF does not depend on the period, so the short hops keep their
+hold buffers.
+
 The layers follow from the track demand, not from setup. Across the
 spine just north of the strip every lane's buses pass, 50 nets a lane,
 about 402 nets with the scan and test nets. The spine holds 564 M3

@@ -174,3 +174,51 @@ it.
      - The views were written with no transition at their pins, and their check arcs were single values. The top's tree reaches the lanes' clock pins at about 36 ps and a top buffer drives a lane's ``scan_in`` at 129 ps (SS), so the lane's first stages and its clock tree were faster in the view than in the layout: up to 37 ps optimistic at the scan inputs of both levels, and about 10 ps on the hold of the lanes' data inputs.
      - Each check arc is a table over the clock pin's and the data pin's transition, each clock-to-output table gains the clock pin's transition as an axis, and the clock tree paths become tables over it, every point timed again in the writing session.
      - ``make views-check`` at both levels (Liberty views against flat port timing, section 3.2).
+
+4. Faults found in the plan of grade g12
+========================================
+
+The plan of grade g12 (its limits and its statement of work) was reviewed
+by reading, across ordinary operation, limits and mode changes, and
+budgets. No requirement was eased. The table gives the four faults found
+then, and those that the grade's work found later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The flow read the RTL by wildcard and hashed the file list into every stage's stamp, so a grade-only file in ``rtl/lane`` would rerun every layout stage of grade g10, and a second module of the same name would break its synthesis.
+     - Grade-only RTL lives outside the g10 folders. Each grade's flow reads the file list of its design file, and every file that g10 reads stays as in release 1.1.
+     - ``make -n lane-final lane-views top-final top-eco top-views`` of grade g10 in a copy of the release 1.1 build lists no layout stage and keeps both levels' views (commit ae80222), again at the release.
+   * - G2
+     - high
+     - The grade's work changes make rules that g10 uses (the ECO's constraints copy, the checks' inputs), yet only g12 would be signed off, so g10's figures on the release commit would rest on a build made under the old rules.
+     - Grade g10 is signed off again on the release commit in a copy of its release build, with no layout stage rerun.
+     - ``make signoff`` of grade g10 and ``signoff run --release`` at siso_lane and siso_cluster on the release commit.
+   * - G3
+     - medium
+     - On a miss of 833 ps the release runs would end in SIGNOFF FAIL, and the README would still call g12 a 1.2 GHz drop-in.
+     - On a miss the release runs are still made and recorded, and the README says that g12 is not signed off and gives the period at which its best database closes.
+     - The grade's release runs and the README's grade table.
+   * - G4
+     - medium
+     - CI would run the g12 bench without coverage and mutants, so a retimed unit could fall below 90% coverage or the mutant bars and still pass CI.
+     - CI runs coverage and mutants on the g12 configuration from the first landing of grade-only RTL.
+     - ``signoff run signoff/siso_cluster_g12.toml --only lock,design,bench,coverage,mutants`` in ``make ci``, once grade-only RTL lands. None has landed so far, and g12 reads g10's RTL.
+   * - G5
+     - medium
+     - The lane's outline script sizes the outline from the netlist's area at 52% utilization. A g12 netlist with more cells would then get another outline, and the drop-in's outline and pins would move.
+     - Grade g12 gives the lane the fixed outline of release 1.1 (77.76 x 86.40 um) and leaves the outline script out.
+     - The die-area goal of the g12 lane's sign-off and ``make partition-geometry``.
+   * - G6
+     - medium
+     - The lane's sign-off fed its grid at rows 4.269 + 5.4k um (VDD) and 1.569 + 5.4k um (VSS) of its own coordinates, where no strap of the top lands. The top's M6 straps cross lane 0 at 5.75 + 5.4k and 5.05 + 5.4k um. Fed where the top feeds it, the release 1.1 lane drops 0.70% VDD and 0.60% VSS, not the 0.64% and 0.57% recorded.
+     - The feed points of both grades are written from the lane's layout and the top's (``flow/scripts/lane_feed_points.py``) and copied into each lane's sign-off configuration. Grade g12's lane grid was sized on the top's rows.
+     - ``signoff run --only ir`` on the release 1.1 lane with the new points (0.70%, within the 0.8% limit), and the g12 lane's sign-off.
