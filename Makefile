@@ -27,12 +27,17 @@ LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 # failing paths to SLVT, so that SLVT goes only where a path needs it.
 LANE_SYNTH_DONT_USE = $(LANE_DONT_USE) $(if $(GRADE_TAG),*_ASAP7_75t_SL)
 
+# Grade g12 adds a step before the lane's post-CTS repair. Its script is
+# named here, so that only the clock tree stage and those after it hash it.
+LANE_POST_CTS = $(if $(GRADE_TAG),lane_post_cts.tcl lane_post_cts$(GRADE_TAG).tcl,lane_post_cts.tcl)
+
 ORFS_COMMON = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(LANE_CONFIG) \
   WORK_HOME=$(LANE_BUILD) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) \
-  VERILOG_FILES="$(abspath $(LANE_RTL))"
+  VERILOG_FILES="$(abspath $(LANE_RTL))" \
+  $(if $(GRADE_TAG),POST_CTS_TCL=$(CURDIR)/flow/scripts/$(lastword $(LANE_POST_CTS)))
 ORFS       = $(ORFS_COMMON) DONT_USE_CELLS="$(LANE_DONT_USE)"
 ORFS_SYNTH = $(ORFS_COMMON) DONT_USE_CELLS="$(LANE_SYNTH_DONT_USE)"
 
@@ -58,7 +63,7 @@ LANE_FLOORPLAN_INPUTS = $(addprefix flow/scripts/,$(LANE_OUTLINE_SCRIPT) lane_pi
                         $(call lane_results,1_synth)
 LANE_PLACE_INPUTS     = flow/scripts/lane_scan_stitch.tcl flow/scripts/lane_place_repair.tcl \
                         $(call lane_results,2_floorplan)
-LANE_CTS_INPUTS       = flow/scripts/lane_pre_cts.tcl flow/scripts/lane_post_cts.tcl \
+LANE_CTS_INPUTS       = flow/scripts/lane_pre_cts.tcl $(addprefix flow/scripts/,$(LANE_POST_CTS)) \
                         $(call lane_results,3_place)
 LANE_ROUTE_INPUTS     = flow/scripts/lane_corner_slack.tcl \
                         $(call lane_results,4_cts)
