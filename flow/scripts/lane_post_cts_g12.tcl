@@ -1,14 +1,38 @@
 # ===========================================================================
 # lane_post_cts_g12.tcl
-# Reset input split, then the lane's post-CTS steps
+# Lane post-CTS steps, then hold repair on split loads
 # ===========================================================================
 
-# The rst_n port buffer drives rst_q's D pin and the input gating of
-# in_valid_q and output_live. Hold repair judges a buffer by the setup
-# slack of the driver, which the output gating holds near zero at 833 ps,
-# so it could not delay the 70 ps that rst_q needs (run g1). A buffer of
-# its own gives rst_q's D pin a driver with the slack of that path alone.
-set reset_d_pin [get_pins {rst_q$_DFF_P_/D}]
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $reset_d_pin -buffer_name rst_q_split
-
 source $::env(LANE_SCRIPTS)/lane_post_cts.tcl
+
+# ---------------------------------------------------------------------------
+# Hold on shared drivers
+# ---------------------------------------------------------------------------
+
+# Hold repair judges a buffer by the setup slack of the driver. At 833 ps
+# the rst_n and in_valid port buffers also drive the output gating, whose
+# setup slack is near zero, so the repair left rst_q at -73 ps (run g1)
+# and in_valid_q at -17 ps (run g2). Each endpoint left below the margin
+# gets a buffer of its own before the pin, whose slack is that path's
+# alone, and the repair runs again.
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  lappend hold_pins [get_property $path endpoint]
+}
+utl::report "Hold endpoints below the margin after repair: [llength $hold_pins]"
+
+# insert_buffer crashes without a name for the new cell.
+set split_index 0
+foreach pin $hold_pins {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_split_[incr split_index]
+}
+
+if {[llength $hold_pins]} {
+  repair_timing_helper -hold
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+}
