@@ -67,7 +67,7 @@ stopped in detailed routing.
 3. Run g3
 =========
 
-Run g3 (commit 0f0e7c0) generalizes the step. After the lane's post-CTS
+Run g3 (commit 0d1c050) generalizes the step. After the lane's post-CTS
 repair, every endpoint left below the hold margin gets a buffer of its
 own before the pin, and hold repair runs again
 (``flow/scripts/lane_post_cts_g12.tcl``). On run g2's global-route
