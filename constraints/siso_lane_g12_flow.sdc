@@ -51,7 +51,11 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set lane_outside [at_mean_arrival core_clk]
-set lane_budget  [expr {0.6 * [get_property [get_clocks core_clk] period]}]
+# The spine gets 52% of the period here, 17 ps more than in sign-off. The
+# 60% of grade g10 left the port registers, which the tree clocks about
+# 60 ps after the mean, too little setup slack for the hold buffers that
+# their inputs need (lane runs g1 to g3).
+set lane_budget  [expr {0.52 * [get_property [get_clocks core_clk] period]}]
 
 # The minimums are 10 ps beyond the sign-off budgets (inputs -20 ps,
 # outputs -20 ps), so that hold repair leaves margin at both edges.

@@ -108,8 +108,11 @@ On the lane's side every boundary path runs between a pin and a register
 beside it, and on the spine's side between the pin and a lane or clip
 station beside the edge, so both sides are short and take the 167 ps
 that the period loses from their slack. The minimums stay at -20 ps,
-because hold does not change with the period. As in grade g10, the
-lane's flow builds against a tighter maximum of 60% of the period
-(500 ps) for the spine, and mode ``shift`` keeps the fractions of its
-10 ns period. The margins of each lane instance in grade g12 come from
+because hold does not change with the period. The lane's flow builds
+against a maximum of 52% of the period (433 ps) for the spine, 17 ps
+beyond the sign-off's, where grade g10 builds against 60%. At 833 ps the
+60% left the port registers, which the lane's tree clocks about 60 ps
+after the mean arrival, too little setup slack for the hold buffers that
+their inputs need (runs, Lane runs g1 and g2 of grade g12, section 3).
+Mode ``shift`` keeps the fractions of its 10 ns period. The margins of each lane instance in grade g12 come from
 the grade's flat timing check, as in section 4.

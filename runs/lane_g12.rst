@@ -9,8 +9,8 @@ Lane runs g1 and g2 of grade g12
 
 The lane of grade g12 is laid out with ``make GRADE=g12 lane-final
 lane-views NUM_CORES=8`` from g10's RTL, with the grade's constraints at
-833 ps, the fixed outline of release 1.1 and the grid of record "Lane
-grid of grade g12". Synthesis keeps SLVT out and gives the netlist of
+833 ps, the fixed outline of release 1.1 and the grid of the record
+"Lane grid for grade g12". Synthesis keeps SLVT out and gives the netlist of
 release 1.1 (19,346 cells, 3,099.5 um2, 15,139 RVT and 4,201 LVT), and
 every later repair may swap cells to SLVT.
 
@@ -77,3 +77,22 @@ the flow's constraints, whose input minimum is 10 ps beyond the
 sign-off's. ``insert_buffer`` crashed (signal 11 in
 ``dbBlock::makeNewInstName``) when no name was given for the new cell,
 so the step names each one.
+
+In run g3 itself the step split 38 endpoints after the clock tree, and
+the repair then left ``in_valid_q`` at -29.8 ps, while setup fell to
+-19.3 ps, because some of the split endpoints had less setup slack than
+the buffer's delay. The path from ``rst_n`` into ``in_valid_q`` had only
++57.0 ps of setup at SS after the first hold buffers, against about
+100 ps at SS that the 39 ps of delay at FF would cost. The flow's input
+budget of 60% of the period (500 ps) leaves the port registers too
+little setup for the hold buffers that their inputs need, since the
+tree clocks them about 60 ps after the mean arrival from which both
+budgets count. The run was stopped after the clock tree.
+
+4. Run g4
+=========
+
+Run g4 (commit 5d7d3c1) builds the lane against 52% of the period for
+the spine (433 ps) instead of 60%, 17 ps beyond the sign-off's 50%, and
+splits only endpoints with more than 100 ps of setup slack. The flow
+constraints changed, so every stage ran again from synthesis.

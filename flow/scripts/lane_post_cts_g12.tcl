@@ -15,12 +15,17 @@ source $::env(LANE_SCRIPTS)/lane_post_cts.tcl
 # and in_valid_q at -17 ps (run g2). Each endpoint left below the margin
 # gets a buffer of its own before the pin, whose slack is that path's
 # alone, and the repair runs again.
+# Only endpoints with setup slack to spare are split, since the buffer
+# itself adds about 20 ps at SS.
 set hold_pins {}
 foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
                 -group_path_count 1000 -endpoint_path_count 1] {
-  lappend hold_pins [get_property $path endpoint]
+  set pin [get_property $path endpoint]
+  if {[get_property $pin slack_max] > 100} {
+    lappend hold_pins $pin
+  }
 }
-utl::report "Hold endpoints below the margin after repair: [llength $hold_pins]"
+utl::report "Hold endpoints below the margin after repair, with setup slack over 100 ps: [llength $hold_pins]"
 
 # insert_buffer crashes without a name for the new cell.
 set split_index 0

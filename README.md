@@ -120,7 +120,7 @@ and the lane's layout are unchanged.
   (run F), setup at SS is +23.0 ps (+24.9 ps) and hold at FF +10.3 ps
   (+15.2 ps). The worst hold path runs between two spine registers of
   lane 2 (scaler to pair station), where the views' guard does not act;
-  why its margin is 4.9 ps below 1.0's was not studied.
+  the cause of its margin is given under open items.
 
 **Release 1.1** (commit dd803bc) was signed off on a clean rebuild:
 `make signoff` from an empty build folder in a clean clone of commit
@@ -234,26 +234,15 @@ They are the partitions called `u_lane0` to `u_lane7` elsewhere.
   (runs, Clean rebuilds and release runs of each version, section 6.3).
   The whole second run passed every step in 64 min, its sign-off runs,
   checks, hand-off and views check included.
-- `make checks` without database arguments takes each level's newest
-  stage database by file date. After a stage has rerun with the same
-  results, its database is newer than the later ones, and the checks
-  then read it in place of the final one. `make signoff` names the final
-  databases and is not affected.
-- The ECO's `6_final.sdc` is copied from its `6_1_fill.sdc` by a make
-  rule that compares dates, and the ECO writes `6_1_fill.sdc` as a copy
-  that keeps the date of the flow's `6_final.sdc`. A build whose files
-  were restored with older dates could keep a stale copy, which `make
-  top-views` reads. The sign-off reads the committed constraints, not
-  this copy. Found after the release run had started, in run H's build,
-  where the copy held run G's constraints until `make top-views` renewed
-  it; an empty build folder is not affected.
 - The sign-off's DRC deck judges a sample of 10 um windows: 60 of the
   lane's 72 in seven draws, and 269 of the top's 738 in three; 469 of
   the top's windows have not been judged in any draw (runs, Clean
   rebuilds and release runs of each version, section 5.2).
-- The worst hold path of the top (+10.3 ps at FF) lies between two spine
-  registers of lane 2, 4.9 ps below release 1.0's; the cause was not
-  studied.
+- The worst hold path of the top (+10.3 ps at FF, lane 2's scaler to its
+  pair station) is not release 1.0's worst path, and no 1.0 database
+  remains, so the 4.9 ps compare two paths. Against run G the same path
+  lost 17.1 ps, 8.3 ps of it on one 55 um M3 net that lost a coupling
+  neighbour in H's routing (runs, Top hold study).
 
 - Own checks leave out: timing in the spine-latency simulation (cycle
   counts only); in the bus report, scan and test nets shared by lanes are
