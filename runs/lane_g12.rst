@@ -92,7 +92,7 @@ budgets count. The run was stopped after the clock tree.
 4. Run g4
 =========
 
-Run g4 (commit 5d7d3c1) builds the lane against 52% of the period for
+Run g4 (commit 47db645) builds the lane against 52% of the period for
 the spine (433 ps) instead of 60%, 17 ps beyond the sign-off's 50%, and
 splits only endpoints with more than 100 ps of setup slack. The flow
 constraints changed, so every stage ran again from synthesis.
