@@ -113,6 +113,6 @@ against a maximum of 52% of the period (433 ps) for the spine, 17 ps
 beyond the sign-off's, where grade g10 builds against 60%. At 833 ps the
 60% left the port registers, which the lane's tree clocks about 60 ps
 after the mean arrival, too little setup slack for the hold buffers that
-their inputs need (runs, Lane runs g1 and g2 of grade g12, section 3).
+their inputs need (runs, Lane runs of grade g12, section 3).
 Mode ``shift`` keeps the fractions of its 10 ns period. The margins of each lane instance in grade g12 come from
 the grade's flat timing check, as in section 4.

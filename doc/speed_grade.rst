@@ -151,3 +151,20 @@ release 1.1.
 The lane of grade g12 takes a fixed outline of 77.76 x 86.40 um. The g10
 outline script derives the outline from the netlist's area, and a larger
 g12 netlist would then change it.
+
+7. Hold at the lane's port registers
+====================================
+
+The lane's tree clocks its port registers about 60 ps after the mean
+arrival from which the port budgets count, so every input needs delay
+for hold, as in grade g10. At 833 ps two of these paths could not take
+it. The ``rst_n`` and ``in_valid`` port buffers also drive the output
+gating (``output_live``) with little setup slack, and the flow's hold
+repair judges a buffer by the driver's setup slack, so it left ``rst_q``
+and ``in_valid_q`` open. Once they had drivers of their own, the setup
+slack of the input paths themselves was too small, because g10's flow
+gives the spine 60% of the period. Grade g12's flow gives it 52% (433 ps,
+17 ps beyond the sign-off's 416.5 ps), and after the lane's post-CTS
+repair every endpoint left below the hold margin with setup slack to
+spare gets a buffer of its own and a second repair (runs, Lane runs of grade
+g12).

@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. lane_g12.rst
-.. Lane runs g1 and g2 of grade g12
+.. Lane runs of grade g12
 .. ===========================================================================
 
-====================================
-Lane runs g1 and g2 of grade g12
-====================================
+======================
+Lane runs of grade g12
+======================
 
 The lane of grade g12 is laid out with ``make GRADE=g12 lane-final
 lane-views NUM_CORES=8`` from g10's RTL, with the grade's constraints at

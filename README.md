@@ -26,6 +26,24 @@ sign-off figures and the pending list, now empty (runs, Clean rebuilds
 and release runs of each version, section 6). Release 1.0 (commit
 2d84c38) came before it.
 
+## Speed grade g12
+
+A second speed grade, g12, runs the cluster at 1.2 GHz (833 ps at SS) as
+a drop-in for siso_cluster 1.x, with the same function and latency at
+every port, outlines, pins and bump plan. The 1.0 GHz grade, g10, stays
+as released in 1.1. One make variable selects the grade (`make
+GRADE=g12 ...`, default `g10`), and each grade has its own build folder,
+designs, sign-off configurations, constraints and flow settings
+(`doc/speed_grade.rst`, section 6). **Grade g12 is not signed off yet.**
+Its lane and top are being laid out; the table below gives what has run.
+
+| Figure | g10 (release 1.1) | g12 | g12 run, commit |
+|---|---|---|---|
+| Period, mode func | 1000 ps | 833 ps | |
+| Release 1.1 layouts timed at 833 ps | | lane -155.1 ps (467 of 3,597 endpoints), top -144.0 ps (131 of 4,565) | STA at 833 ps, 827331a |
+| ACS loop, worst path, SS | +23.8 ps as laid out | -143.2 ps as laid out, +162.8 ps with its cells in SLVT | STA at 833 ps, 827331a |
+| Lane grid drop at 1.2 times 1.1's power | 0.75% VDD, 0.68% VSS (1.1 grid) | 0.41% VDD, 0.50% VSS (g12 grid) | grid study, a99be68 |
+
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran on. Runs
@@ -144,8 +162,14 @@ It runs `signoff lock`, the model's self-tests, the function checks of
 both levels (`signoff run --only lock,design,bench`, with coverage and
 mutants at the top), the four-state reset run, the lane flow through
 placement with its floorplan check, the top synthesis, and
-`signoff run --early` at both levels. It ends with a line
-`ci: N passed, M failed`.
+`signoff run --early` at both levels, first for grade g10 and then the
+bench, lane placement, views, top synthesis and early checks of grade
+g12. It ends with a line `ci: N passed, M failed`.
+
+Every flow target takes `GRADE=g10` (the default) or `GRADE=g12`. Grade
+g10 builds in `build/`, as release 1.1 did, and grade g12 in `build/g12/`;
+the sign-off runs write `build/signoff/NAME/` for each level of each
+grade (`siso_lane`, `siso_cluster`, `siso_lane_g12`, `siso_cluster_g12`).
 
 Other targets:
 
