@@ -67,6 +67,26 @@ if {[lsearch -regexp $written {^\s*time_unit\s*:\s*"1ps"}] < 0
   error "views_correct: $view_lib is not in ps and fF"
 }
 
+# The writer names a template for each set of axes it meets, so the
+# clock-to-output tables of one view can lie on several templates. Those
+# whose one variable is the output load are taken; any other fails.
+set load_templates {}
+set template ""
+foreach line $written {
+  if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+    dict set load_templates $template {}
+  } elseif {$template ne "" && [regexp {^\s*(variable_\d)\s*:\s*(\w+)\s*;} $line -> variable quantity]} {
+    dict lappend load_templates $template "$variable $quantity"
+  } elseif {[regexp {\}} $line]} {
+    set template ""
+  }
+}
+dict for {template variables} $load_templates {
+  if {$variables ne {{variable_1 total_output_net_capacitance}}} {
+    dict unset load_templates $template
+  }
+}
+
 set uncorrected_dir [file dirname $view_lib]/uncorrected
 file mkdir $uncorrected_dir
 file copy -force $view_lib $uncorrected_dir/[file tail $view_lib]
@@ -376,7 +396,7 @@ proc table_text {rows} {
 # clock-to-output and clock tree tables take the templates of the
 # transition axes.
 proc patch_group {lines side} {
-  global pin pin_capacitance nominal derated derated_paths output_nominal output_load clock_range record ps
+  global load_templates pin pin_capacitance nominal derated derated_paths output_nominal output_load clock_range record ps
   global clock_axis data_axis check_tables clock_tables output_tables view_guard_ps
   set type  ""
   set table ""
@@ -403,7 +423,7 @@ proc patch_group {lines side} {
     } elseif {[regexp {^(\s*)cell_(rise|fall)\((\w+)\)(.*)$} $line -> indent edge template tail]} {
       set table delay
       if {$type eq "rising_edge"} {
-        if {$template ne "template_1"} {
+        if {![dict exists $load_templates $template]} {
           error "views_correct: $pin clock-to-output table on $template, not on loads"
         }
         set line "${indent}cell_${edge}(views_delay_template)$tail"
