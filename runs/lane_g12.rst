@@ -96,3 +96,28 @@ Run g4 (commit 47db645) builds the lane against 52% of the period for
 the spine (433 ps) instead of 60%, 17 ps beyond the sign-off's 50%, and
 splits only endpoints with more than 100 ps of setup slack. The flow
 constraints changed, so every stage ran again from synthesis.
+
+At global route the flow's report gave +0.030 ns of setup at SS and
++15.0 ps of hold at FF in the flow's constraints, with 91 hold buffers.
+The run went on through detailed routing to the merged GDS. Its
+``lane-views`` step then stopped:
+
+.. code-block:: text
+
+   views_correct: scan_out[3] clock-to-output table on template_2, not on loads
+
+The timing-model writer names one template for each set of axes it
+meets, and scan_out[3]'s load axis differed from the other outputs', so
+its table came on a second template. The correction script accepted only
+the first. Since commit bfb33cb it reads every template of the view and
+takes a clock-to-output table on any template whose one variable is the
+output load; a table on any other template still stops it. The build of
+run g4 was lost with its machine before its views were written again, so
+its sign-off did not run.
+
+5. Run g5
+=========
+
+Run g5 is one ``make GRADE=g12 signoff`` at 8 threads from an empty build
+folder, in a clean clone of commit bfb33cb. Its lane stages repeat run
+g4's settings; only the view correction differs.
