@@ -125,11 +125,11 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/siso_lane.sdc"]
+sdc  = ["constraints/siso_lane_g12.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/siso_lane.sdc"]
+sdc  = ["constraints/siso_lane_g12.sdc"]
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
