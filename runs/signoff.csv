@@ -25,3 +25,16 @@ siso_lane,setup_slack_ns,0.011859
 siso_lane,synth_cells,19340
 siso_lane,timed_endpoints,8833
 siso_lane,wire_length_um,79844.9
+siso_lane_g12,bench_lane_symbols_per_cycle,1
+siso_lane_g12,cell_area_um2,2843.03
+siso_lane_g12,core_area_um2,6560.77
+siso_lane_g12,die_area_um2,6718.46
+siso_lane_g12,excepted_endpoints,0
+siso_lane_g12,exceptions,2
+siso_lane_g12,hold_slack_ns,0.007892
+siso_lane_g12,period_ns,0.833
+siso_lane_g12,power_mw,60.9062
+siso_lane_g12,setup_slack_ns,0.010829
+siso_lane_g12,synth_cells,19340
+siso_lane_g12,timed_endpoints,8833
+siso_lane_g12,wire_length_um,82389.4

@@ -35,13 +35,50 @@ as released in 1.1. One make variable selects the grade (`make
 GRADE=g12 ...`, default `g10`), and each grade has its own build folder,
 designs, sign-off configurations, constraints and flow settings
 (`doc/speed_grade.rst`, section 6). **Grade g12 is not signed off yet.**
-Its lane and top are being laid out; the table below gives what has run.
+Its lane gives SIGNOFF PASS at 0.833 ns (run g5); its top has not yet
+been taken through layout and sign-off on the lane g12 views, and the
+1.0 grade has not yet been re-signed under this release's make rules.
+The table below gives what has run.
+
+Open items of grade g12, each with its figure and cause:
+
+- Top g12 sign-off: not run. Run g5's top layout (one `make GRADE=g12
+  signoff` at 8 threads from an empty build folder, clean clone of
+  commit bfb33cb with the lane configuration of ed6ff71) reached
+  -4.3 ps setup and +25.0 ps hold in the flow's constraints at global
+  route (hold with its 25 ps margin), and was in detailed routing when
+  this was written; its ECO, sign-off, flat timing, views check and
+  hand-off have not run.
+- Release 1.2 runs (`signoff run --release` at both g12 levels, DRC
+  with two further seeds): not run, since the top is not signed off.
+- Grade g10 re-sign under the release's make rules: the 1.1 release
+  build was lost with its machine, so `make signoff` of grade g10 runs
+  from an empty build folder (clean clone of ed6ff71, 8 threads). Its
+  lane passed (lane-layout 71 min, siso_lane SIGNOFF PASS); its top was
+  in layout when this was written. The check that the 1.1 build reruns
+  no layout stage (`make -n` in a copy of that build) was made once,
+  before the first g12 change (`doc/speed_grade.rst`), and cannot be
+  repeated at the release without that build.
+- The lane sign-off runs in the clean clones find no locked limits
+  beside them, so their lock check is N/A there; `signoff lock` in the
+  project passes on its own.
+- CI time: 59 min at 4 threads (run ci6, commit bfb33cb), against the
+  20-minute aim; 15 of 19 steps passed. The four g12 steps from the
+  lane's early run on failed there: the early run on the lane g12 sign-off
+  configuration's constraints (fixed in ed6ff71) and the g12 lane's
+  clock tree step at 4 threads, which stopped the lane views and so the
+  top's synthesis and early run; the cause of the clock-tree stop has
+  not been read yet.
 
 | Figure | g10 (release 1.1) | g12 | g12 run, commit |
 |---|---|---|---|
 | Period, mode func | 1000 ps | 833 ps | |
 | Release 1.1 layouts timed at 833 ps | | lane -155.1 ps (467 of 3,597 endpoints), top -144.0 ps (131 of 4,565) | STA at 833 ps, 827331a |
 | ACS loop, worst path, SS | +23.8 ps as laid out | -143.2 ps as laid out, +162.8 ps with its cells in SLVT | STA at 833 ps, 827331a |
+| Lane sign-off at 833 ps | SIGNOFF PASS (1000 ps) | SIGNOFF PASS, 27 checks (lock N/A in the clone) | run g5 so, bfb33cb with ed6ff71's lane configuration |
+| Lane setup at SS, hold at FF, extracted | +11.9 ps, +12.1 ps | +10.8 ps, +7.9 ps | run g5 so |
+| Lane power (signoff's power corner), cells after synthesis | see Targets and results | 60.9 mW, 19,340 cells | run g5 so |
+| Top at global route, flow's constraints | | setup -4.3 ps, hold +25.0 ps (25 ps margin) | run g5 top layout, bfb33cb |
 | Lane grid drop at 1.2 times 1.1's power | 0.75% VDD, 0.68% VSS (1.1 grid) | 0.41% VDD, 0.50% VSS (g12 grid) | grid study, a99be68 |
 
 ## Targets and results
