@@ -67,8 +67,12 @@ Open items of grade g12, each with its figure and cause:
   lane's early run on failed there: the early run on the lane g12 sign-off
   configuration's constraints (fixed in ed6ff71) and the g12 lane's
   clock tree step at 4 threads, which stopped the lane views and so the
-  top's synthesis and early run; the cause of the clock-tree stop has
-  not been read yet.
+  top's synthesis and early run. That step crashed (signal 11 in
+  OpenSTA's path-end property lookup, `sta::Properties::getProperty`)
+  in the grade's post-tree script (`flow/scripts/lane_post_cts_g12.tcl`)
+  after the tree, with hold at -72.2 ps before repair; at 8 threads in
+  run g5 the same step passed. The script's property reads of path ends
+  are to be guarded and the crash reproduced; not done yet.
 
 | Figure | g10 (release 1.1) | g12 | g12 run, commit |
 |---|---|---|---|
