@@ -67,7 +67,8 @@ Partition ports                    Input delay (ps)    Output delay (ps)
 ``out_*``, ``scan_out``            n/a                 -20 to 500
 =================================  ==================  ==================
 
-Mode ``shift`` keeps the same fractions of its 10 ns period. The flow
+In mode ``shift`` the maximums keep their fraction of the 10 ns period,
+and the minimums stay at -20 ps. The flow
 builds the lane against tighter maximums (600 ps for the spine), as in
 section 2.
 
@@ -107,12 +108,13 @@ Partition ports, grade g12         Input delay (ps)    Output delay (ps)
 On the lane's side every boundary path runs between a pin and a register
 beside it, and on the spine's side between the pin and a lane or clip
 station beside the edge, so both sides are short and take the 167 ps
-that the period loses from their slack. The minimums stay at -20 ps,
-because hold does not change with the period. The lane's flow builds
+that the period loses from their slack. The minimums stay at -20 ps in
+both modes, because hold does not change with the period. The lane's flow builds
 against a maximum of 52% of the period (433 ps) for the spine, 17 ps
 beyond the sign-off's, where grade g10 builds against 60%. At 833 ps the
 60% left the port registers, which the lane's tree clocks about 60 ps
 after the mean arrival, too little setup slack for the hold buffers that
 their inputs need (runs, Lane runs of grade g12, section 3).
-Mode ``shift`` keeps the fractions of its 10 ns period. The margins of each lane instance in grade g12 come from
+In mode ``shift`` the maximums keep their fraction of the 10 ns period.
+The margins of each lane instance in grade g12 come from
 the grade's flat timing check, as in section 4.

@@ -116,7 +116,8 @@ For each symbol beat, lane k receives y = saturate10((x*s + 64) >> 7)
 for its I and Q and the level L = min(127, (64*s + 64) >> 7), where s is
 the lane's scale. At unity scale the nominal levels are -192, -64, 64
 and 192, and L is 64. The lane uses L to place its decision levels, so
-the scale changes the magnitude of the LLRs and never the decision.
+the scale changes the magnitude of the LLRs, and changes a decision only
+through the rounding and saturation of the scaled samples and metrics.
 
 5. Reset
 ========

@@ -85,7 +85,8 @@ uQ          2*z3 + (z1 XOR z0)
 The transmitted levels are I = (2*uI - 3)*A and Q = (2*uQ - 3)*A. The
 four points of subset c form a coset of the lattice 4A*Z^2, so the
 points of one subset are at least 4A apart in each dimension, and the
-subsets 0 and 1 (and 2 and 3) form the two cosets of the checkerboard.
+subsets 0 and 2 (and 1 and 3) together form the two cosets of the
+checkerboard.
 
 At unity noise scale A is 64 input units, and the input words are
 10-bit two's complement (-512 to 511).

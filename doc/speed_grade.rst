@@ -27,7 +27,6 @@ The grade's limits differ from g10's in the table below.
 Limit                                  g10             g12
 =====================================  ==============  ==============
 Period, mode func (ps)                 1000            833
-SLVT share, each level                 0%              at most 28%
 Static drop, lane                      0.8%            0.8%
 Static drop, top                       2.2%            2.2%
 SRAM power, 64x28 / 64x64 (mW)         2.0 / 4.0       2.4 / 4.8
