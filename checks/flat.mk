@@ -16,7 +16,8 @@ FLAT_SDC      ?= $(FLAT_ROOT)/constraints/$(CLUSTER_NAME).sdc
 FLAT_TIMING = python3 $(FLAT_ROOT)/checks/flat_timing.py \
   --top $(FLAT_TOP_OUT) --block $(FLAT_LANE_OUT) --sdc $(FLAT_SDC) --threads 1
 
-.PHONY: flat-timing flat-timing-shift flat-timing-bad flat-timing-bad-spine flat-timing-bad-sdc flat-timing-bad-clocks
+.PHONY: flat-timing flat-timing-shift flat-timing-bad flat-timing-bad-spine flat-timing-bad-sdc flat-timing-bad-clocks \
+  flat-timing-bad-annotation
 
 flat-timing:
 	$(FLAT_TIMING) --mode func --work $(FLAT_BUILD)/base
@@ -75,4 +76,24 @@ flat-timing-bad-clocks:
 	  echo "$@: the check failed on the registers without a clock, as it should"; \
 	else \
 	  echo "$@: the check did not fail on registers without a clock"; exit 1; \
+	fi
+
+# Lane 3 read with a copy of its SPEF from which one loaded net is gone.
+# The annotation item must fail on that net's driver alone, and the check
+# must still run to its end.
+flat-timing-bad-annotation:
+	@mkdir -p $(FLAT_BUILD)/cut_net
+	python3 $(FLAT_ROOT)/checks/spef_drop_net.py $(FLAT_LANE_OUT)/parasitics/SS.spef \
+	  $(FLAT_BUILD)/cut_net/siso_lane.spef > $(FLAT_BUILD)/cut_net/driver.txt
+	@{ $(FLAT_TIMING) --mode func --work $(FLAT_BUILD)/cut_net --corners SS --references spine \
+	     --spef 'g_lane[3].u_lane=$(FLAT_BUILD)/cut_net/siso_lane.spef'; } > $(FLAT_BUILD)/cut_net.log 2>&1; \
+	status=$$?; cat $(FLAT_BUILD)/cut_net.log; \
+	driver="g_lane[3].u_lane/$$(cat $(FLAT_BUILD)/cut_net/driver.txt)"; \
+	listed=$$(grep -E '^(loaded|partial) ' $(FLAT_BUILD)/cut_net/SS/unannotated.rpt | awk '{print $$2}' | tr -d '\\'); \
+	echo "dropped net's driver: $$driver; failing drivers listed: $$listed"; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL SS annotation: 1 drivers of loaded nets' $(FLAT_BUILD)/cut_net.log \
+	   && ! grep -q '^FAIL run' $(FLAT_BUILD)/cut_net.log && [ "$$listed" = "$$(echo "$$driver" | tr -d '\\')" ]; then \
+	  echo "$@: the check failed on the driver without parasitics, as it should"; \
+	else \
+	  echo "$@: the check did not fail on the driver without parasitics alone"; exit 1; \
 	fi

@@ -193,10 +193,13 @@ def judge_session(session, arguments):
                    + (f", first: {problems[0]}" if problems else ""))
 
     loaded, floating, partial = (int(value) for value in values["unannotated"])
-    verdict.report(loaded <= arguments.unannotated and partial <= arguments.unannotated, f"{corner} annotation",
-                   f"{loaded} drivers of loaded nets unannotated and {partial} partially (at most"
-                   f" {arguments.unannotated} each), {floating} without loads, list in"
-                   f" {session['folder']}/unannotated.rpt")
+    listing = os.path.join(session["folder"], "unannotated.rpt")
+    with open(listing) as handle:
+        failing = [line.split(None, 1)[1].strip() for line in handle if line.startswith(("loaded ", "partial "))]
+    verdict.report(loaded == 0 and partial == 0 and not failing, f"{corner} annotation",
+                   f"{loaded} drivers of loaded nets without parasitics and {partial} with only part of them,"
+                   f" {floating} drivers without loads left out, list in {listing}"
+                   + (f", first: {', '.join(failing[:3])}" if failing else ""))
 
     mean, count, pin = session["references"]["spine"]
     print(f"{corner}: port delays counted from {pin}, mean clock arrival {mean} ps over {count} spine registers")
@@ -281,7 +284,6 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--references", nargs="+", default=list(REFERENCES), choices=list(REFERENCES),
                         help="port references to time; the spine's carries the verdict")
-    parser.add_argument("--unannotated", type=int, default=20, help="most drivers left without parasitics")
     parser.add_argument("--threads", type=int, default=1, help="threads of each sta session")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--work", required=True)

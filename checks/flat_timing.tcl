@@ -94,29 +94,82 @@ foreach instance $blocks {
   result spef $name $spef
 }
 
-# The tree's dummy loads drive no net and have nothing to annotate. Every
-# other unannotated driver counts.
+# Every driver of a net with a load must carry the wires of that net: a
+# driver listed as unannotated that has a load, and every driver listed as
+# partially annotated, fails the annotation item. Drivers without a load
+# are left out, among them the clock tree's dummy loads, whose outputs
+# drive no net. The timing graph's wire edges from a driver reach its
+# loads across the hierarchy, so a driver inside a lane whose net leaves
+# by a partition pin counts as loaded.
+#
+# The report lists each unannotated driver on a line indented by one
+# space, and each partially annotated driver the same way, followed by
+# its unannotated loads indented by two.
+proc driver_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    stop "annotation report names $name, which is not one pin of the design"
+  }
+  return $pin
+}
+
+proc load_count {pin} {
+  set count 0
+  foreach vertex [$pin vertices] {
+    if {$vertex eq "NULL"} continue
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr count
+      }
+    }
+    $edges finish
+  }
+  return $count
+}
+
 with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $listing -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $listing -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $listing -> partial]} {
   stop "no parasitic annotation report"
 }
-regexp {Found (\d+) partially unannotated drivers} $listing -> partial
+set section  ""
+set listed   {unannotated 0 partial 0}
 set loaded   0
 set floating 0
 set channel [open $results_dir/unannotated.rpt w]
 foreach line [split $listing \n] {
-  if {![string match " *" $line]} continue
-  set driver [get_pins -quiet [string trim $line]]
-  set net    [expr {$driver eq "" ? "NULL" : [$driver net]}]
-  if {$driver ne "" && ($net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] < 2)} {
-    incr floating
-    puts $channel "floating [string trim $line]"
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+    set section partial
+  } elseif {[regexp {^  (\S+)$} $line -> name] && $section eq "partial" && [dict get $listed partial]} {
+    puts $channel "           load without parasitics [get_full_name [driver_pin $name]]"
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+    set driver [driver_pin $name]
+    dict incr listed $section
+    if {$section eq "partial"} {
+      puts $channel "partial    $name"
+    } elseif {[load_count $driver]} {
+      incr loaded
+      puts $channel "loaded     $name"
+    } else {
+      incr floating
+      puts $channel "no load    $name"
+    }
   } else {
-    incr loaded
-    puts $channel "loaded   [string trim $line]"
+    stop "annotation report line not understood: '$line'"
   }
 }
 close $channel
+if {[dict get $listed unannotated] != $unannotated || [dict get $listed partial] != $partial} {
+  stop "annotation report lists [dict get $listed unannotated] and [dict get $listed partial] drivers,\
+    its counts are $unannotated and $partial"
+}
 result unannotated $loaded $floating $partial
 
 # ---------------------------------------------------------------------------

@@ -228,6 +228,7 @@ Other targets:
 | `make checks` | scan flush, SLVT share, partition outlines and spine latency |
 | `make checks-bad` | each own check on a damaged input, where it must fail |
 | `make flat-timing`, `make flat-timing-shift` | flat timing across both levels at SS and FF, modes func and shift |
+| `make flat-timing-bad`, `flat-timing-bad-spine`, `flat-timing-bad-sdc`, `flat-timing-bad-clocks`, `flat-timing-bad-annotation` | flat timing on a damaged input, where it must fail: a lane SPEF that does not exist, a clock that reaches no spine register, an SDC that stores its port reference under another name, test mode held high in shift, and lane 3 read with a SPEF from which one loaded net is gone |
 | `make top-views`, `make handoff` | the cluster's LEF and Liberty at each corner, and GDS, LEF, Liberty, netlist, SPEF of each corner and SDC of each mode and corner, of both levels, in `build/handoff/`, then the views check |
 | `make pictures` | the routed top and lane as PNG in `build/pictures/` |
 | `signoff run signoff/siso_lane.toml`, then `signoff/siso_cluster.toml` | the sign-off of each level |
