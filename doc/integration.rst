@@ -347,20 +347,22 @@ behind the clock gates. The flow gives paths from them ten cycles of the
 cycle, with ``test_mode`` high and ``scan_en`` low, is not a mode of the
 sign-off and is not timed as such.
 
-The chain lengths below come from the lane's stitch record
-``build/siso_lane/results/asap7/siso_lane/base/scan_chains.txt``, of the
-layout of lane r10, and from the spine's ``scan_chains.txt`` of run F.
+The chain lengths below are those of the released layouts, lane run r11
+and top run H. They come from the stitch records of both levels
+(``scan_chains.txt`` in each level's results folder) of the release
+build's layouts as ``make signoff`` rebuilds them from an empty build
+folder at 8 threads.
 
 =====  ================  =================  ===========  ===========  ========
 Chain  Input             Output             Lane flops   Spine flops  Total
 =====  ================  =================  ===========  ===========  ========
-0      ``scan_in[0]``    ``scan_out[0]``    8 x 408      519          3,783
-1      ``scan_in[1]``    ``scan_out[1]``    8 x 408      519          3,783
-2      ``scan_in[2]``    ``scan_out[2]``    8 x 408      519          3,783
-3      ``scan_in[3]``    ``scan_out[3]``    8 x 405      515          3,755
+0      ``scan_in[0]``    ``scan_out[0]``    8 x 408      518          3,782
+1      ``scan_in[1]``    ``scan_out[1]``    8 x 408      518          3,782
+2      ``scan_in[2]``    ``scan_out[2]``    8 x 408      518          3,782
+3      ``scan_in[3]``    ``scan_out[3]``    8 x 405      518          3,758
 =====  ================  =================  ===========  ===========  ========
 
-The longest chain needs 3,783 shift cycles, 37.83 us at 100 MHz.
+The longest chain needs 3,782 shift cycles, 37.82 us at 100 MHz.
 
 8. Open items
 =============

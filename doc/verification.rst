@@ -243,8 +243,9 @@ cluster bench copy, run ``corner``         fails with 2 mismatches, ``scan_en`` 
 =========================================  ===========================================================  ========
 
 Most of each scan-flush time is the Verilator build of the lane netlist.
-The top-level scan flush runs the same assertion, and passed on run F
-(17 of 17 items, four chains of 3,783, 3,783, 3,783 and 3,755 flops).
+The top-level scan flush runs the same assertion, and passed on the
+release layouts as ``make signoff`` rebuilt them at commit 905663a (17
+of 17 items, on the chains of the integration notes, section 7).
 
 6. Mutant survivors
 ===================

@@ -23,7 +23,9 @@ clean rebuild of ``make signoff`` with its release runs. Runs r11 and G
 were laid out from an empty build folder on a new machine. Run H is run
 G's top laid out again on the lane views of commit 79e912a, with the
 ECO of commit 98a51c9. Run 1.1 is the release build of version 1.1,
-one ``make signoff`` from an empty build folder at commit 98a51c9.
+one ``make signoff`` from an empty build folder at commit 98a51c9. Run 1.1r lays
+the same layouts again from an empty build folder on a new machine and
+runs ``make signoff`` at commit 905663a.
 Rows "1.1@833" time the release 1.1 layouts at grade g12's period in
 an STA session, with no layout run. Runs named g1 and on are layouts of
 grade g12.
@@ -63,6 +65,8 @@ H          siso_cluster  GDS         +24.0     0         +9.5       0         0 
 H eco so   siso_cluster  sign-off    +23.0     0         +10.3      0         0    2801        top_H.rst
 1.1 so     siso_lane     sign-off    +11.9     0         +12.1      0         0    3394        release.rst
 1.1 so     siso_cluster  sign-off    +23.0     0         +10.3      0         0    2801        release.rst
+1.1r so    siso_lane     sign-off    +11.9     0         +12.1      0         0    3394        flat_release.rst
+1.1r so    siso_cluster  sign-off    +23.0     0         +10.3      0         0    2801        flat_release.rst
 1.1@833    siso_lane     STA         -155.1    -45162    +12.1      0         0    3394        g12_timing_plan.rst
 1.1@833    siso_cluster  STA         -144.0    -10754    +10.3      0         0    2801        g12_timing_plan.rst
 =========  ============  ==========  ========  ========  =========  ========  ===  ==========  ==============

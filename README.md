@@ -36,8 +36,9 @@ GRADE=g12 ...`, default `g10`), and each grade has its own build folder,
 designs, sign-off configurations, constraints and flow settings
 (`doc/speed_grade.rst`, section 6). **Grade g12 is not signed off yet.**
 Its lane gives SIGNOFF PASS at 0.833 ns (run g5); its top has not yet
-been taken through layout and sign-off on the lane g12 views, and the
-1.0 grade has not yet been re-signed under this release's make rules.
+been taken through layout and sign-off on the lane g12 views. The 1.0
+grade has been rebuilt from an empty build folder under this tree's make
+rules, and every step of its `make signoff` passed (build 1.1r below).
 The table below gives what has run.
 
 Open items of grade g12, each with its figure and cause:
@@ -51,14 +52,23 @@ Open items of grade g12, each with its figure and cause:
   hand-off have not run.
 - Release 1.2 runs (`signoff run --release` at both g12 levels, DRC
   with two further seeds): not run, since the top is not signed off.
-- Grade g10 re-sign under the release's make rules: the 1.1 release
-  build was lost with its machine, so `make signoff` of grade g10 runs
-  from an empty build folder (clean clone of ed6ff71, 8 threads). Its
-  lane passed (lane-layout 71 min, siso_lane SIGNOFF PASS); its top was
-  in layout when this was written. The check that the 1.1 build reruns
-  no layout stage (`make -n` in a copy of that build) was made once,
-  before the first g12 change (`doc/speed_grade.rst`), and cannot be
-  repeated at the release without that build.
+- Grade g10 under this tree's make rules: the 1.1 release build was
+  lost with its machine. Build 1.1r lays the release layouts again from
+  an empty build folder at 8 threads and runs `make signoff` at commit
+  905663a: every step passed, both levels SIGNOFF PASS with the lock
+  check passing, and both sign-off runs give the figures recorded for
+  release 1.1 (runs, Flat timing of the release layouts with every
+  loaded net annotated). The check that the 1.1 build reruns no layout
+  stage (`make -n` in a copy of that build) was made once, before the
+  first g12 change (`doc/speed_grade.rst`), and cannot be repeated
+  without that build. `signoff run --release` was not run on build 1.1r.
+- One make invocation that lays both levels from an empty build folder
+  (`make lane-final lane-views top-final top-eco`) reads the lane's GDS
+  name in `flow/siso_cluster.mk` before the lane exists, so its top GDS
+  leaves the lane cell empty; the next invocation finds the final stamp
+  changed and lays the top's final stage and ECO again. `make signoff`
+  lays each level in an invocation of its own and does not meet this.
+  The rule is unchanged.
 - The lane sign-off runs in the clean clones find no locked limits
   beside them, so their lock check is N/A there; `signoff lock` in the
   project passes on its own.
@@ -90,7 +100,11 @@ Open items of grade g12, each with its figure and cause:
 Each figure names the run that made it and the commit it ran on. Runs
 are recorded in `runs/`, and "so" marks a run of the `signoff` command.
 "1.1 build" is the release build: one `make signoff` from an empty
-build folder at commit 98a51c9, at 8 threads. Its lane repeats run r11
+build folder at commit 98a51c9, at 8 threads. "1.1r build" lays the
+same layouts again from an empty build folder on a new machine and runs
+`make signoff` at commit 905663a, at 8 threads (runs, Flat timing of
+the release layouts with every loaded net annotated); its sign-off
+figures equal those recorded for the 1.1 build. Its lane repeats run r11
 (the same views, byte for byte) and its top repeats run H with its ECO
 (the same routed database, byte for byte). The sign-off figures of both
 levels are recorded in `runs/signoff.csv`.
@@ -99,14 +113,14 @@ levels are recorded in `runs/signoff.csv`.
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run SIGNOFF PASS | 1.1 build so, 98a51c9; release run at dd803bc |
 | Lane setup at SS and hold at FF, extracted, both modes | 0 ps | +11.9 ps, +12.1 ps | 1.1 build so, 98a51c9 |
-| Lane static IR drop | at most 0.8% | 0.64% VDD, 0.57% VSS | 1.1 build so, 98a51c9 |
+| Lane static IR drop | at most 0.8% | 0.70% VDD, 0.60% VSS, fed where the top's straps land | 1.1r build so, 905663a |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS | 1.1 build so, 98a51c9; release run at dd803bc |
 | Top setup at SS and hold at FF, extracted, both modes | 0 ps | +23.0 ps, +10.3 ps | 1.1 build so, 98a51c9 |
 | Top static IR drop | at most 2.2% | 0.85% VDD, 0.96% VSS | 1.1 build so, 98a51c9 |
 | Top clock-pin slew at TT, port skew | slew at most 60 ps, port skew at most 50 ps | 32.5 ps, 10.3 ps (FF; 9.3 ps at SS) | 1.1 build so, 98a51c9 |
 | Top DRC (ASAP7: no class beyond a stock block's), LVS, routing | none | 0 markers in the 148 windows drawn, LVS and routing pass; 0 markers in 269 of the 738 windows over three draws | 1.1 build so, 98a51c9; seeds 2 and 3 on run H's GDS (runs, Clean rebuilds and release runs of each version, section 5.2) |
-| Flat timing across both levels, mode func | 0 ps | +11.9 ps setup at SS, +11.4 ps hold at FF, every register clocked; ports counted from the spine's registers as in sign-off (566.5 ps at SS): +170.8 ps in and +259.4 ps out at SS, +24.9 and +51.0 ps hold at FF; counted from every register (580.9 ps): +149.9 and +280.3 ps, +47.7 and +28.2 ps | `make flat-timing` in the 1.1 build, 98a51c9 |
-| Flat timing across both levels, mode shift | 0 ps | +3,323.5 ps setup at SS, +11.4 ps hold at FF, every register clocked | `make flat-timing-shift` in the 1.1 build, 98a51c9 |
+| Flat timing across both levels, mode func | 0 ps | +11.9 ps setup at SS, +11.4 ps hold at FF, every register clocked, every driver of a loaded net annotated (0 without parasitics, 0 with part of them; 898 dummy loads of the clock trees without loads left out); ports counted from the spine's registers as in sign-off (566.5 ps at SS): +170.8 ps in and +259.4 ps out at SS, +24.9 and +51.0 ps hold at FF; counted from every register (580.9 ps): +149.9 and +280.3 ps, +47.7 and +28.2 ps | `make flat-timing` in the 1.1r build, 905663a (runs, Flat timing of the release layouts with every loaded net annotated) |
+| Flat timing across both levels, mode shift | 0 ps | +3,323.5 ps setup at SS, +11.4 ps hold at FF, every register clocked, every driver of a loaded net annotated (0 and 0; 898 left out) | `make flat-timing-shift` in the 1.1r build, 905663a |
 | Liberty views against flat timing | no port group optimistic, at most about 10 ps pessimistic | PASS at both levels: 0 of 3,804 cluster and 0 of 6,144 lane pin checks optimistic; view minus flat -9.3 to -2.1 ps at the cluster, -7.9 to -0.6 ps at the lanes (views with transition tables, port wires and a 4 ps guard) | `make views-check` in the 1.1 build, 98a51c9 (runs, Liberty views against flat port timing) |
 | Stations where the bus plan puts them | every station in its box | S3, S4 and O1 of every lane beside its pins, O2 in the strip; hop table in the bus plan, section 6 | `make bus-report` on run H with its ECO and its sign-off, the same layout and figures as the 1.1 build |
 | Throughput | 1 symbol per cycle per lane | 1.0 | bench workload, every so run |
@@ -116,7 +130,7 @@ levels are recorded in `runs/signoff.csv`.
 | Partition utilisation | 52% | 52.2% routed | 1.1 build so |
 | SLVT share | at most 28% at each level | 0% in the lane and in the spine | `make slvt-share` in the 1.1 build |
 | Spine latency | at most 5 cycles each way, equal on all lanes | 4 in and 4 out on every lane, routed netlist | `make spine-latency` in the 1.1 build |
-| Scan | every register on a chain | 4 chains through lanes 0 to 7 and then 518 spine flops each, flushed | `make scan-flush-top scan-flush-lane` in the 1.1 build |
+| Scan | every register on a chain | 4 chains through lanes 0 to 7 (408, 408, 408 and 405 flops a lane) and then 518 spine flops each, 3,782, 3,782, 3,782 and 3,758 flops, flushed | `make scan-flush-top scan-flush-lane` in the 1.1r build, 905663a |
 | Coverage | 90% of lines and branches | 100% and 100% | 1.1 build so |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 1.1 build so |
 | Power at 1.0 GHz, workload | | 49.8 mW a lane, 411.1 mW the cluster (estimate, typical SRAM views) | 1.1 build so |
