@@ -138,6 +138,11 @@ The run at d8ecbc9 took that commit's ``checks/flat_timing.py`` and its
 Tcl script from a work tree of that commit, through the target's
 ``FLAT_TIMING`` setting; the target itself is that of 905663a.
 
+The four earlier bad-input targets (``flat-timing-bad``,
+``flat-timing-bad-spine``, ``flat-timing-bad-sdc`` and
+``flat-timing-bad-clocks``) ran on the same layouts with the check of
+905663a, and each saw the check fail as it should.
+
 6. Make rules
 =============
 
