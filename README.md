@@ -72,17 +72,19 @@ Open items of grade g12, each with its figure and cause:
 - The lane sign-off runs in the clean clones find no locked limits
   beside them, so their lock check is N/A there; `signoff lock` in the
   project passes on its own.
-- CI time: 59 min at 4 threads (run ci6, commit bfb33cb), against the
-  20-minute aim; 15 of 19 steps passed. The four g12 steps from the
-  lane's early run on failed there: the early run on the lane g12 sign-off
-  configuration's constraints (fixed in ed6ff71) and the g12 lane's
-  clock tree step at 4 threads, which stopped the lane views and so the
-  top's synthesis and early run. That step crashed (signal 11 in
-  OpenSTA's path-end property lookup, `sta::Properties::getProperty`)
-  in the grade's post-tree script (`flow/scripts/lane_post_cts_g12.tcl`)
-  after the tree, with hold at -72.2 ps before repair; at 8 threads in
-  run g5 the same step passed. The script's property reads of path ends
-  are to be guarded and the crash reproduced; not done yet.
+- CI time: 24 min at 8 threads, 19 of 19 steps passed (`.ci/run` with
+  an empty HOME in a clean clone of commit 59d1cc9, where `signoff lock`
+  finds no locked files beside it and is N/A), against the 20-minute
+  aim. At 4 threads (run ci6, commit bfb33cb) it took 59 min with 15 of
+  19 steps passing: the g12 lane's early run failed on the sign-off
+  configuration's constraints (fixed in ed6ff71), and the g12 lane's
+  clock tree step crashed (signal 11 in OpenSTA's path-end property
+  lookup, `sta::Properties::getProperty`) in the grade's post-tree
+  script (`flow/scripts/lane_post_cts_g12.tcl`), with hold at -72.2 ps
+  before repair, which stopped the lane views and so the top's synthesis
+  and early run. At 8 threads that step passed in run g5 and in the
+  24-minute run. The script's property reads of path ends are still to
+  be guarded and the crash at 4 threads reproduced; not done yet.
 
 | Figure | g10 (release 1.1) | g12 | g12 run, commit |
 |---|---|---|---|
